@@ -1,0 +1,87 @@
+Izar-DSP interface
+==================
+
+Ports
+-----
+
+=========================  =====  ======  =========  ==========================================
+Port                       Dir    Width   Clock      Function
+=========================  =====  ======  =========  ==========================================
+``core_clk``               in     1                  core clock, 118 MHz
+``bus_clk``                in     1                  bus clock, 59 MHz, rising edges on
+                                                     ``core_clk`` rising edges
+``core_rst_n``             in     1       async      core reset, active low
+``bus_rst_n``              in     1       async      bus reset, active low
+``sample_in_data``         in     32      core_clk   input stream data
+``sample_in_valid``        in     1       core_clk   input stream valid
+``sample_in_ready``        out    1       core_clk   input FIFO can take a word
+``sample_out_data``        out    32      core_clk   output stream data
+``sample_out_valid``       out    1       core_clk   output FIFO holds a word
+``sample_out_ready``       in     1       core_clk   receiver takes the word
+``s_axi_awaddr``           in     16      bus_clk    AXI4-Lite write address (byte)
+``s_axi_awvalid``          in     1       bus_clk
+``s_axi_awready``          out    1       bus_clk
+``s_axi_wdata``            in     32      bus_clk
+``s_axi_wstrb``            in     4       bus_clk
+``s_axi_wvalid``           in     1       bus_clk
+``s_axi_wready``           out    1       bus_clk
+``s_axi_bresp``            out    2       bus_clk
+``s_axi_bvalid``           out    1       bus_clk
+``s_axi_bready``           in     1       bus_clk
+``s_axi_araddr``           in     16      bus_clk    AXI4-Lite read address (byte)
+``s_axi_arvalid``          in     1       bus_clk
+``s_axi_arready``          out    1       bus_clk
+``s_axi_rdata``            out    32      bus_clk
+``s_axi_rresp``            out    2       bus_clk
+``s_axi_rvalid``           out    1       bus_clk
+``s_axi_rready``           in     1       bus_clk
+``irq``                    out    3       core_clk   0 halt reached, 1 error, 2 doorbell
+``event_out``              out    1       core_clk   one-cycle pulse per ``EVENT``
+``scan_en``                in     1                  scan shift enable
+``test_mode``              in     1                  test mode
+``scan_in``                in     8                  scan chain inputs
+``scan_out``               out    8                  scan chain outputs
+=========================  =====  ======  =========  ==========================================
+
+A stream word moves when valid and ready are both 1 at a rising edge of
+``core_clk``. ``sample_in_ready`` is 1 while the input FIFO has room and the
+core is out of reset. ``sample_out_valid`` is 1 while the output FIFO holds a
+word, and ``sample_out_data`` is then the oldest word, straight from a flop.
+
+Memory map
+----------
+
+Byte addresses on the AXI4-Lite slave. Address bits 1:0 are ignored.
+
+===============  ==============  ==================================================
+Address          Name            Access
+===============  ==============  ==================================================
+0x0000           ``CTRL``        write: bit 0 ``RUN``, bit 1 ``HALT``, bit 2
+                                 ``STEP``; reads 0
+0x0004           ``STATUS``      read only: bit 0 halted, bit 1 waiting, bit 2
+                                 error seen, bits 13:8 input FIFO words, bits
+                                 21:16 output FIFO words
+0x0008           ``PC``          bits 10:0; write only while halted
+0x000C           ``IRQ_STATUS``  bits 2:0, write 1 to clear
+0x0010           ``IRQ_ENABLE``  bits 2:0
+0x0014           ``ID``          read only, 0x495A_0001
+0x1000-0x1FFF    program         word ``(addr - 0x1000) / 4``, only while halted
+0x2000-0x2FFF    X               word ``(addr - 0x2000) / 4``
+0x3000-0x3FFF    Y               word ``(addr - 0x3000) / 4``
+others           none            DECERR
+===============  ==============  ==================================================
+
+Register writes take the whole word and ignore ``WSTRB``. Memory writes apply
+``WSTRB`` byte by byte. A write to a read-only register is ignored with OKAY.
+A ``PC`` write or a program memory access while the core is not halted
+answers SLVERR and changes nothing.
+
+A ``CTRL`` write with ``HALT`` requests a halt, with ``STEP`` (and no
+``HALT``) steps one instruction if halted, and with ``RUN`` only resumes if
+halted. ``irq[i]`` is ``IRQ_STATUS[i] & IRQ_ENABLE[i]``, registered on
+``core_clk``.
+
+The slave serves one transfer at a time. It accepts a write when both
+``AWVALID`` and ``WVALID`` are 1, raising ``AWREADY`` and ``WREADY`` together
+for one cycle. When a write and a read are both waiting at the same edge, the
+write is served first.

@@ -1,0 +1,419 @@
+Izar-DSP specification
+======================
+
+Izar-DSP is a single-issue Harvard DSP core with a dual multiply-accumulate
+unit, for the audio path of a hearing-instrument SoC. It runs on ``core_clk``
+at 118 MHz, is controlled by the host over a 32-bit AXI4-Lite slave on
+``bus_clk`` (59 MHz, divided from the same source), and moves samples through
+two 32-bit valid/ready streams. Program, X data and Y data memories are each
+two 512 x 32 SRAM banks (RM_IHPSG13_1P_512x32_c2_bm_bist), interleaved by word.
+The block is hardened flat on IHP SG13G2 as ``izar_dsp``.
+
+This document is the reference for the RTL, the reference model
+(``model/izar_model.py``) and the testbench. The ports and registers are
+tabulated in the interface document, which also gives the outcome wherever two
+requests meet on one resource.
+
+.. contents::
+   :local:
+   :depth: 2
+
+Programmer's model
+------------------
+
+State
+~~~~~
+
+=====================  ===========================================================
+State                  Contents
+=====================  ===========================================================
+``R0`` to ``R15``      32-bit data registers
+``A0`` to ``A3``       40-bit accumulators, two's complement
+``PC``                 11-bit halfword address of the next instruction to issue
+X and Y address units  per unit, four sets of ``I`` (pointer), ``M`` (modifier),
+                       ``L`` (length), ``B`` (base), 11 bits each, and a 2-bit
+                       ``MODE``
+Loop stack             two entries of top (11 bits), end (11 bits), count (11 bits)
+=====================  ===========================================================
+
+``M`` is signed (two's complement, 11 bits). ``I``, ``L`` and ``B`` are
+unsigned halfword addresses or lengths. Every register, accumulator and
+address-unit register is zero after a core reset, and the loop stack is empty.
+
+Memories
+~~~~~~~~
+
+Each memory holds 1,024 words of 32 bits. Word ``w`` lives in bank ``w[0]``
+at row ``w[9:1]``, so words ``n`` and ``n+1`` are always in different banks.
+
+Program memory is addressed in halfwords (``PC`` is 11 bits). Halfword ``2w``
+is bits 15:0 of word ``w`` and halfword ``2w+1`` is bits 31:16.
+
+X and Y are addressed by the core in halfwords (11 bits) with the same
+little-endian layout. A 16-bit access reads or writes one halfword. A 32-bit
+access at halfword address ``a`` covers halfword ``a`` (bits 15:0 of the
+register) and halfword ``a'`` (bits 31:16), where ``a' = a + 1`` except in
+modulo mode, where ``a'`` wraps as described under *Address units*. ``a`` may be
+odd, in which case the two halfwords lie in different words and therefore in
+different banks, and the access still takes one cycle.
+
+Instruction formats
+~~~~~~~~~~~~~~~~~~~
+
+An instruction is one or two halfwords. Bit 15 of the first halfword (the one
+at the lower address) gives the length: 0 for 16 bits, 1 for 32 bits. A 32-bit
+instruction is written here as ``I[31:0]`` with the first halfword in
+``I[31:16]``. A 32-bit instruction may start at any halfword.
+
+16-bit instructions, ``h[15] = 0``, class in ``h[14:12]``:
+
+=====  ==========================  =============================================
+Class  Fields                      Instructions
+=====  ==========================  =============================================
+000    ``h[11:8]`` op,             0 ``NOP``; 1 ``WAIT #n`` (``h[5:0]`` = n);
+       ``h[7:0]`` operand          2 ``EVENT``; 3 ``HALT``; 4 ``IN Rd``
+                                   (``h[3:0]``); 5 ``OUT Rs`` (``h[3:0]``);
+                                   6 ``SWI``; others illegal
+001    ``h[11:8]`` op,             ``Rd = Rd op Rs``: 0 ``MOV``, 1 ``ADD``,
+       ``h[7:4]`` Rd,              2 ``SUB``, 3 ``AND``, 4 ``OR``, 5 ``XOR``,
+       ``h[3:0]`` Rs               6 ``SHL``, 7 ``SHR``, 8 ``SRA`` (by
+                                   ``Rs[4:0]``), 9 ``ADDS``, 10 ``SUBS``
+                                   (saturating), 11 ``NEG`` (``Rd = -Rs``);
+                                   others illegal
+010    ``h[11:8]`` Rd,             ``ADDQ Rd, #k``: ``Rd = Rd + sext(k)``
+       ``h[7:0]`` k
+011    ``h[11:10]`` kind,          ``SHLI``, ``SHRI``, ``SRAI``, ``RORI`` by
+       ``h[9:5]`` amount,          amount; ``h[4]`` must be 0
+       ``h[3:0]`` Rd
+100    ``h[11:8]`` op,             accumulator operations (below)
+       ``h[7:6]`` An,
+       ``h[5:4]`` Am,
+       ``h[3:0]`` Rs
+101    ``h[11:8]`` Rd,             ``RND Rd, An, #s`` (``h[7:6]`` An,
+       ``h[7:6]`` An,              ``h[4:0]`` s); ``h[5]`` must be 0
+       ``h[4:0]`` s
+110    ``h[11]`` memory (0 X,      short load or store through pointer ``Ip``,
+       1 Y), ``h[10:9]`` kind,     post-modified by its ``M``; kind 0 ``LD32``,
+       ``h[8:7]`` p,               1 ``LD16``, 2 ``ST32``, 3 ``ST16``;
+       ``h[3:0]`` Rd               ``h[6:4]`` must be 0
+111    none                        illegal
+=====  ==========================  =============================================
+
+Accumulator operations (class 100):
+
+==  ==================  =========================================================
+op  Instruction         Effect
+==  ==================  =========================================================
+0   ``CLRA An``         ``An = 0``
+1   ``ADDA An, Am``     ``An = An + Am``
+2   ``SUBA An, Am``     ``An = An - Am``
+3   ``MOVA An, Am``     ``An = Am``
+4   ``NEGA An, Am``     ``An = -Am``
+5   ``LDA An, Rs``      ``An = sext40(Rs)``
+6   ``ADDRA An, Rs``    ``An = An + sext40(Rs)``
+7   ``SATA An, Am``     ``An = sext40(sat32(Am))``
+==  ==================  =========================================================
+
+Other op values are illegal. Accumulator arithmetic wraps at 40 bits.
+
+32-bit instructions with ``I[30] = 0``, major opcode in ``I[29:26]``:
+
+=====  ==========  ===========================================================
+Major  Name        Fields
+=====  ==========  ===========================================================
+0      ``MOVI``    ``I[19:16]`` Rd, ``I[15:0]`` k: ``Rd = sext(k)``
+1      ``MOVHI``   ``I[19:16]`` Rd, ``I[15:0]`` k: ``Rd[31:16] = k``
+2      ``ADDI``    ``I[23:20]`` Rd, ``I[19:16]`` Rs, ``I[15:0]`` k:
+                   ``Rd = Rs + sext(k)``
+3      ``BR``      ``I[25:22]`` condition, ``I[21:18]`` Rs, ``I[10:0]``
+                   target (absolute halfword address)
+4      ``LOOP``    ``I[22]`` count from ``Rs`` (``I[14:11]``) when 1, else
+                   ``I[21:11]`` immediate; ``I[10:0]`` end (halfword address
+                   just after the last instruction of the body)
+5      ``LD``/     ``I[25]`` memory, ``I[24:23]`` kind (as class 110),
+       ``ST``      ``I[22:21]`` p, ``I[20:17]`` Rd, ``I[16:15]`` modify
+                   (0 none, 1 post ``+M``, 2 post ``+k``, 3 pre ``+k``),
+                   ``I[10:0]`` k (signed)
+6      ``SETA``    ``I[25]`` unit, ``I[24:22]`` register (0 ``I``, 1 ``M``,
+                   2 ``L``, 3 ``B``, 4 ``MODE``), ``I[21:20]`` p, ``I[19]``
+                   from ``Rs`` when 1 (``I[18:15]``, low bits), else
+                   ``I[10:0]`` k
+7      ``MAC``     ``I[25:24]`` op (1 ``MAC``, 2 ``MSU``, 3 ``MPY``; 0
+                   illegal), ``I[23:22]`` An, ``I[21:18]`` Rx, ``I[17]``
+                   half of Rx (0 low, 1 high), ``I[16:13]`` Ry, ``I[12]``
+                   half of Ry
+8      ``LOGI``    ``I[25:24]`` op (0 ``ANDI``, 1 ``ORI``, 2 ``XORI``),
+                   ``I[23:20]`` Rd, ``I[19:16]`` Rs, ``I[15:0]`` k
+                   (zero-extended)
+9      ``SHA``     ``I[25:24]`` An, ``I[5:0]`` s (signed, -32 to 31):
+                   ``An = An << s`` for s >= 0, else arithmetic shift right
+                   by -s
+10     ``OUTR``    ``I[25:24]`` An, ``I[4:0]`` s: push
+                   ``round_sat(An, s)`` into the output FIFO
+11     ``INX``     ``I[25]`` memory, ``I[22:21]`` p, ``I[16:15]`` modify,
+                   ``I[10:0]`` k: pop the input FIFO and store bits 15:0 of
+                   the word as a 16-bit store through ``Ip``
+=====  ==========  ===========================================================
+
+Unused field bits must be 0, and other major values are illegal.
+
+Dual MAC, ``I[31:30] = 11``:
+
+==========  ==================================================================
+Bits        Field
+==========  ==================================================================
+``29:28``   lane 0 op (0 none, 1 ``MAC``, 2 ``MSU``, 3 ``MPY``)
+``27:26``   lane 0 accumulator ``Aa``
+``25:24``   lane 1 op
+``23:22``   lane 1 accumulator ``Ab``
+``21:18``   ``Rx``
+``17:14``   ``Ry``
+``13:7``    X move: ``13:12`` kind (0 none, 1 ``LD32``, 2 ``LD16``, 3
+            ``ST16``), ``11:10`` pointer, ``9:7`` register ``R0`` to ``R7``
+``6:0``     Y move, same layout
+==========  ==================================================================
+
+Lane 0 computes with ``Rx[15:0]`` and ``Ry[15:0]`` into ``Aa``, lane 1 with
+``Rx[31:16]`` and ``Ry[31:16]`` into ``Ab``. If both lanes are active they
+must name different accumulators. Both moves post-modify their pointer by its
+``M``. A move that loads the register that the X move also loads is legal, and
+the Y move's value is written.
+
+Branch conditions (``BR``, ``I[25:22]``): 0 always, 1 ``Rs == 0``, 2 ``Rs != 0``,
+3 ``Rs < 0``, 4 ``Rs >= 0``, 5 ``Rs > 0``, 6 ``Rs <= 0``; others illegal.
+
+Arithmetic
+~~~~~~~~~~
+
+A multiply treats both 16-bit operands as signed Q15 and forms the 32-bit
+product shifted left by one (Q31), sign-extended to 40 bits. The only product
+that reaches 2\ :sup:`31` is -1 x -1, and it is kept exactly (it fits in 40
+bits). ``MAC`` adds the product into the accumulator, ``MSU`` subtracts it and
+``MPY`` replaces the accumulator with it. Sums wrap at 40 bits.
+
+``round_sat(A, s)``, used by ``RND`` and ``OUTR``, is
+``sat32((A + h) >>> s)`` with ``h = 2^(s-1)`` for ``s > 0`` and ``h = 0`` for
+``s = 0``. The addition is done in 41 bits, so it never wraps. ``sat32`` clamps to
+the range -2\ :sup:`31` to 2\ :sup:`31` - 1. This is round half up: for ``s = 16``,
+an accumulator of ``0x00_0000_8000`` gives 1 and ``0xFF_FFFF_8000`` gives 0.
+
+``ADDS`` and ``SUBS`` saturate to 32 bits. Other register arithmetic wraps at
+32 bits. ``SHL``, ``SHR`` and ``SRA`` by 32 or more are not possible, since only
+``Rs[4:0]`` is used.
+
+Address units
+~~~~~~~~~~~~~
+
+Each pointer ``Ip`` has its own ``Mp``, ``Lp``, ``Bp`` and ``MODEp``. An access
+through ``Ip`` uses address ``Ip`` (or, for a pre-modify, the modified value)
+and then writes the modified value back. ``modify(I, d)`` depends on the mode:
+
+=======  ==========  =============================================================
+MODE     Name        ``modify(I, d)``
+=======  ==========  =============================================================
+0        linear      ``(I + d) mod 2048``
+1        modulo      ``I + d``, minus ``L`` if that is ``B + L`` or more, plus
+                     ``L`` if it is below ``B``; requires ``|d| <= L`` and
+                     ``B <= I < B + L``
+2        bit-rev     with ``L = 2^k`` (k from 1 to 10), bits ``k-1:0`` of ``I``
+                     are added to bits ``k-1:0`` of ``d`` with the carry running
+                     from bit ``k-1`` down to bit 0, and bits above are kept
+3        reserved    as linear
+=======  ==========  =============================================================
+
+In modulo mode the second halfword of a 32-bit access is ``B`` when ``a + 1``
+equals ``B + L``, and ``a + 1`` otherwise. A buffer used for 32-bit access in
+modulo mode must start on a word boundary and span an even number of words
+(``B`` even and ``L`` a multiple of 4), so that the two words of a wrapped pair
+are in different banks.
+
+Control flow
+~~~~~~~~~~~~
+
+``BR`` is delayed: the two instructions after it (the delay slots) always
+execute, then the target if the branch is taken. A branch, ``LOOP``, ``HALT``
+or ``WAIT`` in a delay slot is illegal, and so is a delay slot that is the last
+instruction of a loop body.
+
+``LOOP`` pushes an entry (top = the address after the ``LOOP``, end, count)
+and starts the body. A count of 0 or 1 runs the body once. When the last
+instruction of the body issues and the count is above 1, the count drops by
+one and the next instruction is the top; otherwise the entry is popped and
+execution continues at the end address. A loop may hold one inner loop, which
+must end at least one instruction before the outer one. A third ``LOOP`` while
+two are active, a branch into or out of a loop body, and a body that does not
+contain at least one instruction are illegal.
+
+``WAIT #n`` stops issue until the input FIFO holds at least ``n`` words (n
+above the FIFO depth is taken as the depth). ``HALT`` halts the core after it
+issues, with ``PC`` at the next instruction. ``EVENT`` pulses ``event_out`` for
+one ``core_clk`` cycle. ``SWI`` sets the doorbell interrupt.
+
+An illegal instruction does not execute: the core halts with ``PC`` at that
+instruction and sets the error interrupt.
+
+Streams
+~~~~~~~
+
+``IN Rd`` pops one word from the input FIFO into ``Rd`` and waits while the
+FIFO is empty. ``INX`` pops likewise and stores the low halfword. ``OUT Rs`` and
+``OUTR`` push one word into the output FIFO and wait while it is full. Pops take
+effect in order of issue, and so do pushes.
+
+Pipeline
+--------
+
+===== ============================================================ ==================================
+Stage Work                                                         Registered at the end
+===== ============================================================ ==================================
+F1    next fetch address (sequential, branch target, loop top,     program macro inputs
+      refetch at ``PC``)
+F2    program read of both banks                                   fetch word registers
+AL    prefetch buffer and aligner select the next instruction      instruction register
+D     decode, interlocks, register reads with write-through,       operand registers, X/Y macro
+      branch decision and target, address units drive the X and    inputs, address-unit registers
+      Y macros, FIFO pops, ``SETA``
+E1    X and Y macro reads, two multiplies, ALU, shifter,           per-bank read registers, product
+      accumulator reads for ``RND``, ``OUTR`` and accumulator      registers, ALU result
+      operations
+E2    bank select and halfword alignment of load data,             register file, accumulators,
+      accumulation, write-back, FIFO pushes                        output FIFO
+===== ============================================================ ==================================
+
+Fetch
+~~~~~
+
+A fetch reads the word pair ``w, w+1`` for ``w = fa``, so the 64 bits hold
+the four halfwords from ``2w``. The prefetch buffer holds eight halfwords in
+order of execution, and the two fetch word registers hold the last pair read.
+The aligner takes the next instruction from the buffer followed by the fetch
+words, and the remainder moves into the buffer. A sequential fetch is started
+only when the buffer, the fetch words and the fetch in flight together hold
+no more than four halfwords, which sustains one 32-bit instruction per cycle.
+
+A redirect (taken branch, loop top, ``LOOP``, refetch) sends the new address
+straight to the program macros in the same cycle. A target at an odd
+halfword discards the first halfword of the pair.
+
+The loop unit in F1 watches each fetch: when the active loop's end falls in
+the halfwords of the pair (after the start offset, up to and including the
+pair's end), and the fetch-side count is above 1, the halfwords from the end
+on are dropped, the count drops by one and the next fetch is at the top. The
+loop stack also has an issue-side copy, which advances when the last
+instruction of a body issues. At every redirect the fetch-side stack is reloaded
+from the issue-side one, so no iteration is counted twice.
+
+Latencies and interlocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A result is written to the register file at the end of E2, and a D-stage read
+of the same register in that cycle gets the new value. An instruction that
+reads a register written by the instruction just before it therefore waits
+one cycle, and one two or more instructions later does not wait. This holds
+for loads, ALU results, ``IN``, ``RND`` and the branch condition.
+
+=====================================================  =======================
+Case                                                   Cycles lost
+=====================================================  =======================
+register read of the previous instruction's result     1
+accumulator read (``RND``, ``OUTR``, accumulator       1
+op source or shifted accumulator) of an accumulator
+written by the previous instruction
+``MAC``/``MSU`` into the accumulator that the          0
+previous ``MAC``/``MSU``/``MPY`` wrote
+taken ``BR`` in D while a delay slot is not yet        1 each cycle
+complete in the prefetch buffer and fetch words
+``IN``/``INX`` with the input FIFO empty,              until served
+``OUT``/``OUTR`` with the output FIFO full
+``WAIT`` below its level                               until served
+host access to X or Y                                  1 (see *Host access*)
+=====================================================  =======================
+
+A taken branch resolves in D at cycle t. Its delay slots issue at t+1 and
+t+2 and its target at t+3. A branch whose condition register was written by
+the instruction just before it issues a cycle later, and a delay slot that is
+not yet fetched adds a cycle, so the target issues at most five cycles after
+the branch first enters D. ``LOOP`` redirects fetch to its top, which issues
+three cycles after the ``LOOP``. A loop body otherwise runs without any lost
+cycle at its end.
+
+A MAC registers its product at the end of E1 and adds it into its accumulator
+in E2, which feeds the next MAC's E2 directly, so dependent MACs never stall.
+
+Halt, step and reset
+~~~~~~~~~~~~~~~~~~~~
+
+A halt request (host or ``HALT``) takes effect at an instruction boundary with
+no delay slot and no redirect pending: issue stops, E1 and E2 drain, and
+``STATUS.halted`` sets with ``PC`` at the next instruction. A halt request
+during ``WAIT`` ends the wait and halts with ``PC`` at the ``WAIT``, so resume
+executes it again. A step issues one instruction and halts again, and a step
+over a taken branch issues the branch and both delay slots.
+
+A ``PC`` write and any host access to program memory (read or write) are
+allowed only while halted. They invalidate the instruction register, the
+prefetch buffer and the fetch words, reload the fetch-side loop stack, and
+the next issue is fetched afresh from ``PC``.
+
+Out of reset the core is halted with ``PC`` at 0.
+
+The FIR kernel
+--------------
+
+The 64-tap FIR keeps its delay line in X as a modulo buffer of 64 halfwords,
+newest sample at the lowest address, and its coefficients in Y as a modulo
+buffer of 64 halfwords. Each dual MAC loads the next X pair and Y pair for the
+MAC two instructions later, so two register pairs are in flight. One output
+takes 32 dual MACs, one ``INX`` (pre-modify by -1, which also moves the read
+pointer onto the new sample), one ``ADDA`` and one ``OUTR``, that is 35 cycles.
+Two outputs form one loop body, on ``A0``/``A1`` and ``A2``/``A3``, so the
+``ADDA`` and ``OUTR`` of one output sit between the first dual MACs of the next
+and never wait. The bound is 38 cycles per sample, which leaves three cycles
+for host stalls (see *Host access*).
+
+Host access
+-----------
+
+Host accesses arrive from the bus side as one registered request at a time.
+A host access to X or Y takes the bank for one ``core_clk`` cycle, in which
+the instruction in D does not issue. While the core runs, a host access to X
+or Y waits until at least 19 cycles have passed since the previous one, so
+host traffic costs the FIR at most two cycles per output. Program memory and
+``PC`` accept host accesses only while the core is halted.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` (8.474 ns) and ``bus_clk`` (16.948 ns) come from one source, and
+every rising edge of ``bus_clk`` coincides with one of ``core_clk``. Paths
+between them are timed as ordinary single-cycle paths.
+
+``core_clk`` splits into three branches at its root:
+
+==============  ===========================================  ======================================
+Branch          Sinks                                        Enabled when
+==============  ===========================================  ======================================
+pipeline gate   prefetch buffer, decode, register file,      core running, or E1/E2 not drained,
+                MAC, ALU, address units, loop stacks         or an invalidation in progress
+memory gate     six macro clocks, per-bank read registers,   core running, or a host request or
+                fetch address                                invalidation pending
+always on       FIFO entries (each behind its own gate),     always
+                FIFO pointers, wake logic, clock-gate
+                enables, reset synchronizers, core side of
+                the host handshake, control and status
+==============  ===========================================  ======================================
+
+``bus_clk`` has a root gate opened by any AXI valid or an open transaction,
+and an always-on branch for its reset synchronizers.
+
+Each reset pin passes a two-flop synchronizer on its domain's always-on clock
+for both edges. ``core_rst_n`` is also synchronized into the bus domain, where
+it closes the AXI port and answers a transfer in flight with SLVERR. The core's
+internal reset asserts at the eighth ``core_clk`` edge after the pin is seen
+low, by which time the bus side has closed. A ``bus_rst_n`` alone returns the
+AXI slave to idle, the core side drops its half of the handshake, and the core
+keeps running. Both resets must be held for at least 16 ``core_clk`` cycles.
+
+In the ``shift`` mode, ``test_mode`` and ``scan_en`` are 1, both clock pins
+carry the tester's 25 MHz clock, the clock gates are transparent and
+``test_mode`` bypasses the reset synchronizers.
