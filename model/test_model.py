@@ -1,0 +1,333 @@
+#!/usr/bin/env python3
+"""Checks of the assembler and the model against hand-computed results."""
+
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_vectors  # noqa: E402
+import izar_asm  # noqa: E402
+import izar_model  # noqa: E402
+from izar_model import round_sat, product, signed  # noqa: E402
+
+CASES = gen_vectors.CASES
+
+# DHT column of Table 1 in de Oliveira et al., "A flexible implementation of a
+# matrix Laurent series-based 16-point fast Fourier and Hartley transforms",
+# for the input 0 1 2 3 4 5 6 7 0 1 2 3 4 5 6 7
+TABLE_1_DHT = [56.0, 0.0, -27.3137, 0.0, -16.0, 0.0, -11.3137, 0.0,
+               -8.0, 0.0, -4.6863, 0.0, 0.0, 0.0, 11.3137, 0.0]
+
+# Worst error of a filterbank bin, in Q15 LSBs of H/16 (rounding of four
+# stages with a gain of up to 1.21 each, plus the twiddle quantization)
+DHT_ERROR_LSB = 4
+
+
+def run_source(source, inputs=()):
+    return izar_model.run_program(izar_asm.assemble(source), inputs)
+
+
+def run_case(name):
+    program = izar_asm.assemble_file(os.path.join(CASES, name + ".s"))
+    inputs = dict(gen_vectors.PROGRAMS)[name](gen_vectors.random.Random(
+        f"{gen_vectors.SEED}-{name}"))
+    return program, inputs, izar_model.run_program(program, inputs)
+
+
+def signed_words(words):
+    return [signed(word, 32) for word in words]
+
+
+def rejects(source, fragment):
+    try:
+        izar_asm.assemble(source)
+    except izar_asm.AsmError as error:
+        assert fragment in str(error), f"wrong message: {error}"
+        return
+    raise AssertionError(f"accepted a program with {fragment}")
+
+
+# Encodings, worked out by hand from the instruction format tables
+
+ENCODINGS = [
+    ("WAIT #8", 0x0108),
+    ("ADD R1, R2", 0x1112),
+    ("ADDQ R3, #-1", 0x23FF),
+    ("SRAI R5, #31", 0x3BE5),
+    ("ADDA A1, A2", 0x4160),
+    ("RND R7, A3, #16", 0x57D0),
+    ("ST16 R9, Y[I2]+M", 0x6F09),
+    ("BRLT R4, 0x123", 0x8CD00123),
+    ("LOOP R6, 3", 0x90403003),
+    ("LD32 R2, X[I1+#-1]", 0x942587FF),
+    ("SETA Y.MODE3, #2", 0x9B300002),
+    ("MSU A2, R1.H, R2.L", 0x9E864000),
+    ("OUTR A2, #16", 0xAA000010),
+    ("INX X[I0+#-1]", 0xAC0187FF),
+    ("DUAL MAC A0, MAC A1, R0, R1 || LD32 R0, X[I0]+M || LD32 R1, Y[I0]+M", 0xD1405021),
+]
+
+
+def test_encodings():
+    for text, expected in ENCODINGS:
+        halfwords = izar_asm.assemble(text + "\nNOP\nNOP\nNOP").memories["text"]
+        word = halfwords[0] if expected < 0x10000 else (halfwords[0] << 16) | halfwords[1]
+        assert word == expected, f"{text}: {word:08x}, expected {expected:08x}"
+
+
+# Arithmetic
+
+def test_round_sat_corners():
+    assert round_sat(0x8000, 16) == 1
+    assert round_sat(signed(0xFF_FFFF_8000, 40), 16) == 0
+    assert round_sat(0x7FFF, 16) == 0
+    assert round_sat(-0x8001, 16) == -1
+    assert round_sat(3, 1) == 2
+    assert round_sat(-3, 1) == -1
+    assert round_sat(-1, 0) == -1
+    assert round_sat((1 << 31), 0) == (1 << 31) - 1
+    assert round_sat((1 << 39) - 1, 8) == (1 << 31) - 1
+    assert round_sat((1 << 39) - 1, 31) == 256
+    assert round_sat(-(1 << 39), 8) == -(1 << 31)
+    assert round_sat(-(1 << 39), 31) == -256
+
+
+def test_minus_one_squared():
+    assert product(0x8000, 0x8000) == 1 << 31
+    assert product(0x8000, 0x7FFF) == -(1 << 31) + (1 << 16)
+    assert product(0xFFFF, 0xFFFF) == 2
+    result = run_source("""
+        MOVI    R1, #-32768
+        MPY     A0, R1.L, R1.L
+        MAC     A0, R1.L, R1.L
+        MAC     A0, R1.L, R1.L
+        NOP
+        OUTR    A0, #0
+        OUTR    A0, #16
+        HALT
+    """)
+    assert result.accumulators[0] == 3 << 31
+    assert signed_words(result.output) == [(1 << 31) - 1, 3 << 15]
+
+
+# Address units
+
+def test_modulo_pair_wrap():
+    result = run_source("""
+        SETA    X.B1, #0x20
+        SETA    X.L1, #8
+        SETA    X.MODE1, #1
+        SETA    X.M1, #2
+        SETA    X.I1, #0x27
+        LD32    R0, X[I1]+M
+        LD32    R1, X[I1]+M
+        SETA    X.I1, #0x26
+        LD32    R2, X[I1]+M
+        LD32    R3, X[I1+#-1]
+        MOVI    R4, #0x0abc
+        MOVHI   R4, #0x0def
+        ST32    R4, X[I1]
+        HALT
+        .x
+        .org    0x20
+        .half   0xa0, 0xa1, 0xa2, 0xa3, 0xa4, 0xa5, 0xa6, 0xa7, 0xbad
+    """)
+    registers = result.registers
+    assert registers[0] == 0x00A000A7
+    assert registers[1] == 0x00A200A1
+    assert registers[2] == 0x00A700A6
+    assert registers[3] == 0x00A000A7
+    assert result.x_words[0x13] == 0x0ABC00A6
+    assert result.x_words[0x10] == 0x00A10DEF
+    assert result.x_words[0x14] == 0x0BAD
+
+
+def test_bit_reversed_sixteen():
+    unit = izar_model.AddressUnit("X")
+    unit.index[0] = 0x240
+    unit.length[0] = 16
+    unit.modifier[0] = 8
+    unit.mode[0] = izar_model.MODE_BIT_REVERSED
+    sequence = []
+    for _ in range(17):
+        sequence.append(unit.access(0, 1, 0) - 0x240)
+    assert sequence == [0, 8, 4, 12, 2, 10, 6, 14, 1, 9, 5, 13, 3, 11, 7, 15, 0]
+
+
+def test_linear_wrap_at_memory_end():
+    unit = izar_model.AddressUnit("Y")
+    unit.index[2] = 1
+    assert unit.access(2, 3, -2) == 0x7FF
+    assert unit.second_halfword(2, 0x7FF) == 0
+
+
+# Control flow
+
+def test_delay_slots():
+    result = run_source("""
+        MOVI    R1, #0
+        EVENT
+        BR      target
+        ADDQ    R1, #1
+        ADDQ    R2, #1
+        ADDQ    R1, #16
+target: EVENT
+        BRNE    R2, skip
+        ADDQ    R3, #1
+        ADDQ    R4, #1
+        ADDQ    R1, #16
+skip:   HALT
+    """)
+    assert result.registers[1:5] == [1, 1, 1, 1]
+    assert result.event_cycles[1] - result.event_cycles[0] == 4
+    assert result.irq_status == izar_model.IRQ_HALT
+
+
+def test_loop_counts():
+    result = run_source("""
+        LOOP    #0, a
+        ADDQ    R0, #1
+a:      LOOP    #1, b
+        ADDQ    R1, #1
+b:      LOOP    #5, c
+        ADDQ    R2, #1
+c:      MOVI    R6, #2
+        LOOP    #3, outer
+        LOOP    R6, inner
+        ADDQ    R3, #1
+inner:  ADDQ    R6, #1
+outer:  HALT
+    """)
+    assert result.registers[0:4] == [1, 1, 5, 2 + 3 + 4]
+
+
+def test_runtime_illegal():
+    # BR with a BR in its first delay slot, assembled by hand
+    branch = (1 << 31) | (3 << 26) | 0x20
+    branch_word = ((branch & 0xFFFF) << 16) | (branch >> 16)
+    result = izar_model.Machine([branch_word, branch_word]).run()
+    assert result.state == "error"
+    assert result.pc == 2
+    assert result.irq_status == izar_model.IRQ_HALT | izar_model.IRQ_ERROR
+    result = izar_model.Machine([0x7000]).run()
+    assert result.state == "error" and result.pc == 0
+
+
+def test_assembler_rejects():
+    rejects("BR x\nBR x\nNOP\nx: HALT", "in a delay slot")
+    rejects("BR x\nNOP\nLOOP #2, x\nNOP\nx: HALT", "in a delay slot")
+    rejects("BR x\nNOP\nHALT\nx: HALT", "in a delay slot")
+    rejects("LOOP #2, e\nNOP\nBR x\nNOP\ne: NOP\nx: HALT", "delay slot ends a loop body")
+    rejects("LOOP #2, e\nt: NOP\nNOP\nBR t\ne: NOP\nNOP\nHALT", "branch ends a loop body")
+    rejects("BR x\nNOP\nNOP\nLOOP #2, e\nx: NOP\ne: HALT", "into or out of a loop body")
+    rejects("LOOP #2, e\ne: HALT", "holds no instruction")
+    rejects("LOOP #2, e\nLOOP #2, e\nNOP\ne: HALT", "before the outer loop")
+    rejects("LOOP #2, e\nLOOP #2, f\nLOOP #2, g\nNOP\ng: NOP\nf: NOP\ne: HALT", "two deep")
+    rejects("ADDQ R1, #128", "outside")
+    rejects("SETA X.M0, #1024", "outside")
+    rejects("LOOP #2048, e\nNOP\ne: HALT", "outside")
+    rejects("MOVI R16, #1", "register")
+    rejects("DUAL MAC A0, MAC A0, R0, R1", "same accumulator")
+    rejects("DUAL || LD32 R8, X[I0]+M", "R0 to R7")
+    rejects("DUAL || LD32 R0, X[I0]", "post-modify")
+    rejects("RND R1, A0, #32", "outside")
+
+
+# Programs
+
+def test_fir64_against_convolution():
+    program, inputs, result = run_case("fir64")
+    coefficients = [signed(program.memories["y"][0x100 + tap], 16) for tap in range(64)]
+    samples = [signed(word, 16) for word in inputs]
+    expected = []
+    for index in range(len(samples)):
+        accumulator = sum(2 * coefficients[tap] * samples[index - tap]
+                          for tap in range(64) if index >= tap)
+        expected.append(round_sat(accumulator, 16))
+    assert signed_words(result.output) == expected
+    assert result.state == "waiting"
+
+    # Ideal cycles between outputs inside a block, and for a whole block
+    gaps = [after - before for before, after in zip(result.output_cycles,
+                                                    result.output_cycles[1:])]
+    for block in range(len(samples) // 8):
+        inside = gaps[block * 8:block * 8 + 7]
+        assert max(inside) == 35, inside
+    assert sum(gaps[8:16]) / 8 <= 38
+
+
+def test_filterbank_against_float_dht():
+    _, inputs, result = run_case("filterbank")
+    bins = signed_words(result.output)
+    samples = signed_words(inputs)
+    assert len(bins) == len(samples)
+    tolerance = DHT_ERROR_LSB * 16 / gen_vectors.FILTERBANK_INPUT_SCALE
+    for k in range(16):
+        exact = sum(value * (math.cos(2 * math.pi * n * k / 16)
+                             + math.sin(2 * math.pi * n * k / 16))
+                    for n, value in enumerate(gen_vectors.TABLE_1_BLOCK))
+        assert abs(exact - TABLE_1_DHT[k]) < 1e-3
+        assert abs(bins[k] * 16 / gen_vectors.FILTERBANK_INPUT_SCALE - TABLE_1_DHT[k]) \
+            <= tolerance
+    for start in range(0, len(samples), 16):
+        block = samples[start:start + 16]
+        for k in range(16):
+            exact = sum(value * (math.cos(2 * math.pi * n * k / 16)
+                                 + math.sin(2 * math.pi * n * k / 16))
+                        for n, value in enumerate(block)) / 16
+            assert abs(bins[start + k] - exact) <= DHT_ERROR_LSB
+
+
+def test_directed_programs():
+    _, _, result = run_case("branches")
+    assert signed_words(result.output) == [20, 17, 0, 8, 3, 0]
+    assert result.events == 16
+    gaps = [result.event_cycles[index + 1] - result.event_cycles[index]
+            for index in range(0, 16, 2)]
+    assert gaps == [4] * 7 + [6]
+
+    _, _, result = run_case("mac_chain")
+    gaps = [result.event_cycles[index + 1] - result.event_cycles[index]
+            for index in range(0, 6, 2)]
+    assert gaps == [17, 13, 7]
+
+    _, _, result = run_case("loops")
+    assert signed_words(result.output) == [101, 3, 21, 12, 68, 12, 6, 14, 5, 2, 5, 1024]
+    assert result.events == 12
+
+    _, _, result = run_case("alu")
+    assert result.output[:8] == [0x56781234, 0xD6781233, 0x80000000, 0x80000005,
+                                 0x56781230, 0xD6781230, 0xA987EDCF, 0xACF02468]
+
+    _, inputs, result = run_case("streams")
+    assert result.output[:4] == inputs[3::-1]
+    assert result.inputs_used == len(inputs)
+
+    _, _, result = run_case("illegal")
+    assert result.state == "error"
+    assert result.irq_status == 7
+    assert result.output == [0x1111]
+    assert result.x_words[8] == 0x1111
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items()
+             if name.startswith("test_") and callable(function)]
+    failures = 0
+    for name, function in tests:
+        try:
+            function()
+        except Exception as error:  # report every failing check, then fail
+            failures += 1
+            print(f"FAIL {name}: {type(error).__name__}: {error}")
+        else:
+            print(f"ok   {name}")
+    if failures:
+        sys.exit(f"{failures} of {len(tests)} checks failed")
+    print(f"all {len(tests)} checks passed")
+
+
+if __name__ == "__main__":
+    main()
