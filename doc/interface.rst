@@ -79,9 +79,17 @@ answers SLVERR and changes nothing.
 A ``CTRL`` write with ``HALT`` requests a halt, with ``STEP`` (and no
 ``HALT``) steps one instruction if halted, and with ``RUN`` only resumes if
 halted. ``irq[i]`` is ``IRQ_STATUS[i] & IRQ_ENABLE[i]``, registered on
-``core_clk``.
+``core_clk``. ``IRQ_STATUS`` bit 0 sets each time the core goes from running to
+halted, whether by ``HALT``, an illegal instruction, a host halt or the end of
+a step. Bit 1 sets on an illegal instruction and bit 2 on ``SWI``. A reset
+clears all three, and the core leaving reset halted sets none.
 
 The slave serves one transfer at a time. It accepts a write when both
 ``AWVALID`` and ``WVALID`` are 1, raising ``AWREADY`` and ``WREADY`` together
 for one cycle. When a write and a read are both waiting at the same edge, the
-write is served first.
+write is served first. A write with only one of ``AWVALID`` and ``WVALID`` at 1
+is not yet waiting, so a read can be served ahead of it. The ready of a transfer
+is high for the one cycle after the first edge at which the slave is idle and
+sees the transfer waiting, and the transfer is accepted at the next edge. The
+response follows once the core has answered, and the next transfer can be seen
+at the edge after the response is taken.

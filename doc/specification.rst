@@ -50,7 +50,9 @@ Program memory is addressed in halfwords (``PC`` is 11 bits). Halfword ``2w``
 is bits 15:0 of word ``w`` and halfword ``2w+1`` is bits 31:16.
 
 X and Y are addressed by the core in halfwords (11 bits) with the same
-little-endian layout. A 16-bit access reads or writes one halfword. A 32-bit
+little-endian layout. A 16-bit access reads or writes one halfword. A 16-bit
+load sign-extends the halfword to 32 bits, and a 16-bit store writes bits 15:0
+of the register. A 32-bit
 access at halfword address ``a`` covers halfword ``a`` (bits 15:0 of the
 register) and halfword ``a'`` (bits 31:16), where ``a' = a + 1`` except in
 modulo mode, where ``a'`` wraps as described under *Address units*. ``a`` may be
@@ -155,7 +157,8 @@ Major  Name        Fields
                    the word as a 16-bit store through ``Ip``
 =====  ==========  ===========================================================
 
-Unused field bits must be 0, and other major values are illegal.
+Unused field bits, including those marked "must be 0", are written as 0 by
+the assembler and ignored by the core. Other major values are illegal.
 
 Dual MAC, ``I[31:30] = 11``:
 
@@ -174,10 +177,12 @@ Bits        Field
 ==========  ==================================================================
 
 Lane 0 computes with ``Rx[15:0]`` and ``Ry[15:0]`` into ``Aa``, lane 1 with
-``Rx[31:16]`` and ``Ry[31:16]`` into ``Ab``. If both lanes are active they
-must name different accumulators. Both moves post-modify their pointer by its
-``M``. A move that loads the register that the X move also loads is legal, and
-the Y move's value is written.
+``Rx[31:16]`` and ``Ry[31:16]`` into ``Ab``. If both lanes are active and
+name the same accumulator, the instruction is illegal. Both moves post-modify
+their pointer by its ``M``. A move that loads the register that the X move also
+loads is legal, and the Y move's value is written. An ``ST16`` move stores the
+register as it was before the instruction. With both lanes off, the
+instruction only moves data and reads neither ``Rx`` nor ``Ry``.
 
 Branch conditions (``BR``, ``I[25:22]``): 0 always, 1 ``Rs == 0``, 2 ``Rs != 0``,
 3 ``Rs < 0``, 4 ``Rs >= 0``, 5 ``Rs > 0``, 6 ``Rs <= 0``; others illegal.
@@ -232,8 +237,8 @@ Control flow
 
 ``BR`` is delayed: the two instructions after it (the delay slots) always
 execute, then the target if the branch is taken. A branch, ``LOOP``, ``HALT``
-or ``WAIT`` in a delay slot is illegal, and so is a delay slot that is the last
-instruction of a loop body.
+or ``WAIT`` in a delay slot is illegal, and so is a branch or a delay slot that
+is the last instruction of a loop body.
 
 ``LOOP`` pushes an entry (top = the address after the ``LOOP``, end, count)
 and starts the body. A count of 0 or 1 runs the body once. When the last
@@ -250,7 +255,14 @@ issues, with ``PC`` at the next instruction. ``EVENT`` pulses ``event_out`` for
 one ``core_clk`` cycle. ``SWI`` sets the doorbell interrupt.
 
 An illegal instruction does not execute: the core halts with ``PC`` at that
-instruction and sets the error interrupt.
+instruction and sets the error interrupt. Besides the illegal encodings, the
+core detects a branch, ``LOOP``, ``HALT`` or ``WAIT`` in a delay slot and a
+third ``LOOP``, and treats them as illegal instructions. The other rules of
+this section and the address-unit requirements (a modulo pointer inside its
+buffer with ``|d| <= L``, a bit-reversed ``L`` that is a power of two) are not
+checked by the core, and a program that breaks them has no defined outcome.
+The assembler rejects such programs where it can see the fault, and the model
+stops with an error.
 
 Streams
 ~~~~~~~
@@ -259,6 +271,43 @@ Streams
 FIFO is empty. ``INX`` pops likewise and stores the low halfword. ``OUT Rs`` and
 ``OUTR`` push one word into the output FIFO and wait while it is full. Pops take
 effect in order of issue, and so do pushes.
+
+Assembly syntax
+~~~~~~~~~~~~~~~
+
+The test programs are written for the two-pass assembler
+``model/izar_asm.py``. A line holds an optional label (``name:``), one
+statement and an optional comment after ``;``. Mnemonics are those of the
+tables above, and immediates carry ``#``. An expression may use symbols, the
+usual operators, ``pi``, ``cos``, ``sin`` and ``sqrt``, and ``q15(x)`` turns a
+fraction into a Q15 constant (rounded half up). Memory and register operands
+are written as follows:
+
+========================  ==================================================
+Operand                   Meaning
+========================  ==================================================
+``X[I2]``                 through X pointer 2, not modified
+``X[I2]+M``               post-modified by ``M2`` (the 16-bit form where one
+                          exists)
+``X[I2]+#k``              post-modified by ``k``
+``X[I2+#k]``              pre-modified by ``k``
+``R3.L``, ``R3.H``        bits 15:0 or 31:16 of ``R3`` for ``MAC``, ``MSU``
+                          and ``MPY``
+``Y.L1``, ``X.MODE0``     address-unit register for ``SETA``
+========================  ==================================================
+
+Branches are ``BR target`` and ``BRxx Rs, target`` with ``xx`` one of ``EQ``,
+``NE``, ``LT``, ``GE``, ``GT``, ``LE``. A loop is ``LOOP #n, end`` or
+``LOOP Rs, end``. A dual MAC names its lanes, then ``Rx`` and ``Ry``, then its
+moves, for example::
+
+    DUAL    MAC A0, MSU A1, R0, R1 || LD32 R2, X[I0]+M || ST16 R3, Y[I1]+M
+
+A lane that is off is written ``-``, and an instruction that only moves data
+leaves the lanes out (``DUAL || LD32 R0, X[I0]+M``). The directives are
+``.text``, ``.x`` and ``.y`` (select the memory), ``.org`` (halfword address),
+``.word`` and ``.half`` (data, a word as its low halfword first), ``.equ``, and
+``.rept n`` ... ``.endr``.
 
 Pipeline
 --------
@@ -371,6 +420,15 @@ Two outputs form one loop body, on ``A0``/``A1`` and ``A2``/``A3``, so the
 and never wait. The bound is 38 cycles per sample, which leaves three cycles
 for host stalls (see *Host access*).
 
+The kernel works on blocks of eight samples (``tests/cases/fir64.s``). A block
+starts with ``WAIT #8``, the first ``INX``, two moves that load the first pairs
+and the ``LOOP`` over three bodies, and its last output ends with the branch
+back to the ``WAIT``. Inside a block the outputs are 35 cycles apart (34 before
+the last). When the next block is already in the FIFO, its first output comes
+44 cycles after the last output of the previous one, so a block takes 288
+cycles, or 36 per sample. Host accesses at the fastest rate add at most 16
+cycles to a block.
+
 Host access
 -----------
 
@@ -403,17 +461,66 @@ always on       FIFO entries (each behind its own gate),     always
                 the host handshake, control and status
 ==============  ===========================================  ======================================
 
-``bus_clk`` has a root gate opened by any AXI valid or an open transaction,
-and an always-on branch for its reset synchronizers.
+``bus_clk`` has a root gate in front of the AXI slave, opened by any AXI
+valid, an open transaction or a busy handshake, and an always-on branch for
+the reset synchronizers.
 
 Each reset pin passes a two-flop synchronizer on its domain's always-on clock
-for both edges. ``core_rst_n`` is also synchronized into the bus domain, where
-it closes the AXI port and answers a transfer in flight with SLVERR. The core's
-internal reset asserts at the eighth ``core_clk`` edge after the pin is seen
-low, by which time the bus side has closed. A ``bus_rst_n`` alone returns the
-AXI slave to idle, the core side drops its half of the handshake, and the core
-keeps running. Both resets must be held for at least 16 ``core_clk`` cycles.
+for both edges, and ``core_rst_n`` passes a second one on ``bus_clk``. The bus
+side therefore learns of a core reset first. From then on it raises no AXI
+ready, and a transfer that it has accepted but not yet answered gets SLVERR
+(read data 0). Such a write may or may not have reached its register or
+memory word. The core's internal reset follows six ``core_clk`` edges later,
+once the pin has stayed low throughout, and clears the pipeline, both FIFOs
+and the core side of the handshake. Memory contents are kept.
+
+A ``bus_rst_n`` alone sets every AXI output low and returns the slave to idle.
+The core side then withdraws its half of the handshake at a ``core_clk`` edge.
+A request that the core already holds still completes, but its answer is
+dropped, and the core keeps running.
+
+The table gives the edge after which each internal reset changes. Edge 1 is the
+first rising edge of the named clock at which the pin is sampled at its new
+level. The core reset closes the AXI port at ``core_clk`` edge 3 or 4, so the
+last transfer that the slave can take is accepted by ``core_clk`` edge 6 and
+answered with SLVERR.
+
+==================================================  ============  ====
+Event                                               Clock         Edge
+==================================================  ============  ====
+``core_rst_n`` low: AXI port closes                 ``bus_clk``   2
+``core_rst_n`` low: core reset asserts              ``core_clk``  8
+``core_rst_n`` high: core reset releases            ``core_clk``  2
+``core_rst_n`` high: AXI port opens                 ``bus_clk``   2
+``bus_rst_n`` low: AXI slave reset asserts          ``bus_clk``   2
+``bus_rst_n`` high: AXI slave reset releases        ``bus_clk``   2
+==================================================  ============  ====
+
+A port sees a waiting transfer at the first edge after it opens or leaves
+reset. For example, after ``bus_rst_n`` or ``core_rst_n`` rises, a transfer
+that is already waiting is seen at ``bus_clk`` edge 3, its ready is high in the
+following cycle and it is accepted at edge 4. Likewise ``sample_in_ready``
+rises at ``core_clk`` edge 3 after ``core_rst_n`` rises, and the first word is
+taken at edge 4. Both resets must be held for at least 16 ``core_clk`` cycles.
+With ``test_mode`` at 1 every internal reset follows its pin directly.
 
 In the ``shift`` mode, ``test_mode`` and ``scan_en`` are 1, both clock pins
 carry the tester's 25 MHz clock, the clock gates are transparent and
 ``test_mode`` bypasses the reset synchronizers.
+
+Constraints
+-----------
+
+The block is timed in two modes, each with its own SDC file. In the
+functional mode (``flow/izar_dsp_func.sdc``) ``core_clk`` runs at 8.474 ns and
+``bus_clk`` at 16.948 ns. In the scan shift mode (``flow/izar_dsp_shift.sdc``)
+both run at 40 ns with ``scan_en`` and ``test_mode`` held at 1. Both files are
+read at the slow and fast corners with 5% on-chip variation. Paths between the
+two clocks are ordinary single-cycle paths with no exception, and they carry
+an allowance of 0.10 ns for the skew between the two clock pins, which the SoC
+must not exceed. Port budgets count from the mean clock arrival at the block's
+registers. The reset pins are asynchronous. They are bounded to 4.0 ns from
+the pin to their synchronizers in the functional mode, and to 20 ns to every
+flop in shift, where ``test_mode`` bypasses the synchronizers. The timing
+constraints document derives these figures and states the assumed TopMetal2
+feed points for static IR drop.

@@ -1,0 +1,143 @@
+# Izar-DSP build: synthesis to placement, checks and CI
+DESIGN = izar_dsp
+BUILD_DIR ?= build/$(DESIGN)
+DESIGN_JSON ?= design.json
+SDC_FUNC ?= flow/izar_dsp_func.sdc
+SDC_SHIFT ?= flow/izar_dsp_shift.sdc
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+LIMITS = signoff/$(DESIGN).limits.toml
+
+include flow/config.mk
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export DESIGN BUILD_DIR SDC_FUNC RTL_FILES
+
+SHELL = bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place vectors model-test ci ci-signoff ci-flow check-sdc check-layout \
+  early check-floorplan check-floorplan-bad image clean-flow FORCE
+
+OPENROAD = openroad -exit -no_init
+STAMPS = $(BUILD_DIR)/stamps
+LOGS = $(BUILD_DIR)/logs
+CI_STAGE = 3_3_place_dp.odb
+
+all: place
+
+# One tool run with its log and run time; the log's tail is shown when it fails.
+define run
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	  if $(2) > $(LOGS)/$(1).log 2>&1; then status=0; else status=$$?; fi; \
+	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $(LOGS)/$(1).log; \
+	  if [ $$status -ne 0 ]; then tail -n 30 $(LOGS)/$(1).log; exit $$status; fi
+endef
+
+# Stages
+# Each stage is redone when the content of its inputs or the values of its settings change,
+# which a stamp of their hashes records. Dates alone would not do, since build/ outlives
+# checkouts.
+COMMON = flow/setup.tcl flow/lib.tcl
+COMMON_SETTINGS = PLATFORM_DIR SRAM_LEF SLOW_LIBS FAST_LIBS THREADS
+FILES_synth = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+FILES_floorplan = $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(COMMON)
+FILES_pdn = $(BUILD_DIR)/2_1_floorplan.odb flow/pdn.tcl $(COMMON)
+FILES_global_place = $(BUILD_DIR)/2_floorplan.odb flow/global_place.tcl flow/scan_chains.tcl $(SDC_FUNC) $(COMMON)
+FILES_place = $(BUILD_DIR)/3_1_place_gp.odb flow/place.tcl $(SDC_FUNC) $(COMMON)
+FILES_place_timing = $(BUILD_DIR)/3_3_place_dp.odb flow/place_timing.tcl $(SDC_FUNC) $(COMMON)
+SETTINGS_synth = $(SYNTH_SETTINGS) SLOW_LIBS
+SETTINGS_floorplan = $(FLOORPLAN_SETTINGS) $(COMMON_SETTINGS)
+SETTINGS_pdn = $(PDN_SETTINGS) $(COMMON_SETTINGS)
+SETTINGS_global_place = $(PLACE_SETTINGS) $(COMMON_SETTINGS)
+SETTINGS_place = $(PLACE_SETTINGS) $(COMMON_SETTINGS)
+SETTINGS_place_timing = $(PLACE_SETTINGS) $(COMMON_SETTINGS)
+
+$(STAMPS)/floorplan.sha: $(BUILD_DIR)/1_synth.v
+$(STAMPS)/pdn.sha: $(BUILD_DIR)/2_1_floorplan.odb
+$(STAMPS)/global_place.sha: $(BUILD_DIR)/2_floorplan.odb
+$(STAMPS)/place.sha: $(BUILD_DIR)/3_1_place_gp.odb
+$(STAMPS)/place_timing.sha: $(BUILD_DIR)/3_3_place_dp.odb
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(foreach name,$(SETTINGS_$*),$(name)=$($(name)))'; sha256sum $(FILES_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
+	$(call run,1_synth,env TMPDIR=/tmp yosys -c flow/synth.tcl)
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/pdn.sha
+	$(call run,2_2_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD_DIR)/3_1_place_gp.odb: $(STAMPS)/global_place.sha
+	$(call run,3_1_place_gp,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD_DIR)/3_3_place_dp.odb: $(STAMPS)/place.sha
+	$(call run,3_3_place_dp,$(OPENROAD) flow/place.tcl)
+
+$(BUILD_DIR)/3_place.odb: $(STAMPS)/place_timing.sha
+	$(call run,3_4_place_timing,$(OPENROAD) flow/place_timing.tcl)
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+
+# Checks of the placed database
+check-sdc: $(BUILD_DIR)/$(CI_STAGE)
+	$(call run,check_sdc_func,env CHECK_STAGE=$(CI_STAGE) CHECK_SDC=$(SDC_FUNC) $(OPENROAD) flow/check_sdc.tcl)
+	$(call run,check_sdc_shift,env CHECK_STAGE=$(CI_STAGE) CHECK_SDC=$(SDC_SHIFT) $(OPENROAD) flow/check_sdc.tcl)
+
+check-layout: $(BUILD_DIR)/$(CI_STAGE)
+	$(call run,check_layout,env CHECK_STAGE=$(CI_STAGE) $(OPENROAD) flow/check_layout.tcl)
+
+early: $(BUILD_DIR)/$(CI_STAGE)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/$(CI_STAGE)
+
+check-floorplan: $(BUILD_DIR)/$(CI_STAGE)
+	openroad -python -exit scripts/check_floorplan.py $(BUILD_DIR)/$(CI_STAGE) flow/config.mk $(LIMITS)
+
+# The check must fail on a damaged copy of the database and settings, for each listed reason.
+BAD_CASE = tests/cases/floorplan_bad
+check-floorplan-bad: $(BUILD_DIR)/$(CI_STAGE)
+	$(call run,damage_floorplan,env CHECK_STAGE=$(CI_STAGE) BAD_DB=$(BUILD_DIR)/bad_floorplan.odb $(OPENROAD) $(BAD_CASE)/damage.tcl)
+	@if openroad -python -exit scripts/check_floorplan.py $(BUILD_DIR)/bad_floorplan.odb \
+	    $(BAD_CASE)/config.mk $(LIMITS) > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
+	@while read -r check; do \
+	  grep -q "^FAIL $$check:" $(LOGS)/check_floorplan_bad.log || { echo "check_floorplan missed: $$check"; exit 1; }; \
+	done < $(BAD_CASE)/expected_failures.txt
+	@echo "check_floorplan failed the damaged floorplan as expected"
+
+# Reference model, test programs and testbench vectors
+PYTHON ?= python3
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_vectors.py --check
+
+# CI
+ci: model-test ci-signoff ci-flow
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-flow: check-sdc check-layout early check-floorplan check-floorplan-bad
+
+# Layout picture for the run records
+IMAGE_STAGE ?= 3_place.odb
+IMAGE_FILE ?= runs/$(DESIGN)_place.png
+image: $(BUILD_DIR)/$(IMAGE_STAGE)
+	$(call run,image,env IMAGE_STAGE=$(IMAGE_STAGE) IMAGE_WIDTH=640 IMAGE_FILE=$(BUILD_DIR)/image.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/image.tcl)
+	@mkdir -p $(dir $(IMAGE_FILE))
+	convert $(BUILD_DIR)/image.png -colors 16 $(IMAGE_FILE)
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

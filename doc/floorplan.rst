@@ -1,0 +1,163 @@
+Izar-DSP floorplan
+==================
+
+Izar-DSP is placed flat in a core about 1.5 mm wide and 1.16 mm tall. The six
+SRAM banks stand in two rows of three against the north and south core edges,
+with their pins facing the band of logic between the rows. Program memory takes
+the centre column, X the west and Y the east, so each bank pair of one memory
+is stacked in its own column. The sample streams enter on the west edge, and the
+AXI4-Lite port, clocks, resets, test pins and interrupts leave through the two
+gaps of the south row. The flow scripts in ``flow/`` build all of this by
+querying the netlist, and ``scripts/check_floorplan.py`` holds the placed
+database to it.
+
+Outline
+-------
+
+The utilization is the standard-cell area plus the macro area over the core
+area, measured on the placed database (``3_place.odb``, after scan insertion,
+electrical repair and setup repair). It must be 53% on a 1.3:1 outline. Until
+RTL freeze the floorplan stage derives the core from the netlist that it has
+just read:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} \cdot k + A_{macros}}{0.53}
+
+Here :math:`A_{cells}` is the cell area after the ABC buffers are removed, ties
+are made one per load and the flops are swapped for scan flops, and :math:`k`
+(``PLACE_AREA_ALLOWANCE``) allows for the buffers and upsizing of placement
+repair. The width is :math:`\sqrt{1.3 \, A_{core}}` rounded up to whole sites
+(0.48 um), and the height is the rest rounded up to whole rows (3.78 um). The
+clock tree and hold repair come later and are not in the 53%.
+
+For the current RTL the figures are:
+
+==========================================  ==============
+Figure                                      Value
+==========================================  ==============
+cell area with scan flops, ties             403,758 um2
+allowance :math:`k`                         1.10
+macro area (6 x 79,720 um2)                 478,319 um2
+core                                        1504.32 x 1160.46 um
+core area                                   1.746 mm2
+die (core plus 10.08 um and 11.34 um)       1524.48 x 1183.14 um
+cell area at placement                      454,776 um2
+utilization at placement                    53.4%
+==========================================  ==============
+
+Placement repair added 12.6% to the cell area, against the 10% allowed, which
+leaves the utilization within the check's tolerance of 3 points. The outline is
+fixed at RTL freeze, and the allowance then only records how it was derived.
+
+Macros
+------
+
+A bank is 416.64 um wide and 191.34 um tall, with all signal pins on one long
+edge in Metal2 and its supplies on Metal4. The north row keeps orientation R0,
+which puts the pins on its lower edge. The south row is mirrored (MX), so its
+pins face north.
+
+=======  ===============  ===========  ========================================
+Row      Banks            Orientation  Position
+=======  ===============  ===========  ========================================
+north    X0, P0, Y0       R0           upper edge on the core's upper edge
+south    X1, P1, Y1       MX           lower edge on the core's lower edge
+=======  ===============  ===========  ========================================
+
+X stands on the west core edge and Y on the east one, and P is centred to the
+nearest site. With the current outline that leaves two gaps of 127 um in each
+row. Rows are cut back 20 um from every macro (the halo), so no cell sits closer.
+The mouth of each gap, from the halo line in front of the pins to 40 um into the
+gap, carries a soft placement blockage. Global placement leaves it empty, so the
+pin channels along the banks keep their routing room, while legalization and
+repair may still put a buffer there.
+
+Pins
+----
+
+=================================  ======  ====================  ======  ============
+Group                              Edge    Stretch               Layer   Pitch
+=================================  ======  ====================  ======  ============
+``sample_in_*``, ``sample_out_*``  west    centred on the core   Metal3  4.2 um
+``s_axi_*``                        south   P1 to Y1 gap          Metal2  about 1.1 um
+clocks, resets, ``scan_*``,        south   X1 to P1 gap          Metal2  about 4.9 um
+``test_mode``, ``irq``,
+``event_out``
+=================================  ======  ====================  ======  ============
+
+Each group is placed in bus order and spread evenly over its stretch on the
+routing grid. The clock pins sit at the east end of the X1 to P1 gap, nearest
+the centre column.
+
+Power grid
+----------
+
+The grid is built on three layers, and TopMetal2 is left to the top level.
+
+================  =========================================================
+Layer             Shapes
+================  =========================================================
+Metal1            rails of 0.44 um along every row
+TopMetal1         north-south straps of 5 um over the whole die, one VDD and
+                  one VSS every 60 um, 30 um apart, stacked down to the rails
+Metal5            east-west stripes of 2 um at a 10 um pitch over each bank,
+                  crossing its Metal4 columns and joined to TopMetal1
+================  =========================================================
+
+The TopMetal1 straps are the block's supply pins. The banks' VDD! columns are
+only 38.8 um tall, so the 10 um stripe pitch puts at least two VDD stripes
+across them in either orientation. VDDARRAY! joins VDD. Every stage that adds
+cells connects their supplies again.
+
+Scan chains
+-----------
+
+All flops are swapped for scan flops before the grid is built, and the eight
+chains are stitched after global placement. Chain 0 holds every bus_clk flop,
+and chains 1 to 7 share the core_clk flops in seven strips of equal count from
+west to east. Within a strip the chain climbs the western half and returns down
+the eastern half in 20 um bands, so both ends lie near the scan pins on the
+south edge. A chain never ends on a synchronizer's first stage.
+
+======  ========  =============
+Chain   Clock     Flops
+======  ========  =============
+0       bus_clk   96
+1 to 7  core_clk  457 or 458
+======  ========  =============
+
+The bus side holds fewer flops than planned, so chain 0 is a fifth as long as
+the others. The shift time is set by the core_clk chains.
+
+Routing layers
+--------------
+
+Signals route on Metal2 to Metal5. TopMetal1 carries only the supply straps,
+and nothing of the block is drawn on TopMetal2. For the congestion estimate the
+global router keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5
+in reserve, which keeps Metal2 uncrowded for detailed routing.
+
+Checks
+------
+
+``make ci-flow`` places the block through legalization and then runs these
+checks on ``3_3_place_dp.odb``:
+
+==========================  ===================================================
+Target                      What fails it
+==========================  ===================================================
+``check-sdc``               an STA warning while reading either mode's SDC, or
+                            any check_setup finding (unconstrained endpoints
+                            included)
+``check-layout``            check_placement, a macro outside the core, off the
+                            grid, unfixed or overlapping, an unconnected supply
+                            pin, or check_power_grid on VDD or VSS
+``early``                   ``signoff run --early`` on the placed database
+``check-floorplan``         utilization, outline, macro rows and orientations,
+                            halos and gap mouths, pin sides, scan chains and
+                            routing layers against ``flow/config.mk`` and the
+                            locked limits
+``check-floorplan-bad``     a damaged copy (``tests/cases/floorplan_bad``)
+                            that the floorplan check does not fail
+==========================  ===================================================

@@ -1,0 +1,288 @@
+"""Hold a placed Izar-DSP database and the flow settings to the floorplan and scan targets."""
+
+
+import fnmatch
+import re
+import sys
+import tomllib
+
+import odb
+
+BANKS = {
+    "u_xmem0": ("north", "west"), "u_pmem0": ("north", "centre"), "u_ymem0": ("north", "east"),
+    "u_xmem1": ("south", "west"), "u_pmem1": ("south", "centre"), "u_ymem1": ("south", "east"),
+}
+ORIENTATION = {"north": "R0", "south": "MX"}
+SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+CONTROL_PORTS = ["core_clk", "bus_clk", "core_rst_n", "bus_rst_n", "scan_en", "test_mode",
+                 "scan_in*", "scan_out*", "irq*", "event_out"]
+CHAIN_BALANCE = 0.02
+MOUTH_DENSITY = 10
+
+failures = []
+
+
+def check(name, good, detail):
+    print(f"{'PASS' if good else 'FAIL'} {name}: {detail}")
+    if not good:
+        failures.append(name)
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:export\s+)?([A-Z_]+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def grow(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def corners(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+database_path, settings_path, limits_path = sys.argv[1:4]
+settings = read_settings(settings_path)
+with open(limits_path, "rb") as file:
+    limits = tomllib.load(file)
+db = odb.dbDatabase.create()
+odb.read_db(db, database_path)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+core = corners(block.getCoreArea())
+die = corners(block.getDieArea())
+site_width = round(0.48 * dbu)
+
+macros = {}
+cells = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        macros[inst.getName()] = inst
+    else:
+        cells.append(inst)
+
+# Utilization and outline
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
+macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros.values())
+core_area = (core[2] - core[0]) * (core[3] - core[1])
+utilization = 100.0 * (cell_area + macro_area) / core_area
+target = float(settings["CORE_UTILIZATION"])
+tolerance = float(settings["UTILIZATION_TOLERANCE"])
+check("utilization", abs(utilization - target) <= tolerance,
+      f"{utilization:.1f}% of {core_area / dbu ** 2:.0f} um2, target {target:g} +- {tolerance:g}")
+ratio = (core[2] - core[0]) / (core[3] - core[1])
+check("aspect ratio", abs(ratio / float(settings["CORE_ASPECT_RATIO"]) - 1) < 0.01,
+      f"{ratio:.3f} (east-west over north-south)")
+
+# Macro rows and orientations
+banks = {}
+for bank, (row, column) in BANKS.items():
+    matches = [inst for name, inst in macros.items() if name.endswith(f".{bank}.u_macro")]
+    if len(matches) != 1:
+        check(f"macro {bank}", False, f"{len(matches)} instances")
+        continue
+    inst = banks[bank] = matches[0]
+    box = corners(inst.getBBox())
+    at_edge = box[3] == core[3] if row == "north" else box[1] == core[1]
+    centre = (core[0] + core[2] - (box[2] - box[0])) / 2
+    in_column = {"west": box[0] == core[0], "east": box[2] == core[2],
+                 "centre": abs(box[0] - centre) <= site_width}[column]
+    orientation = inst.getOrient()
+    check(f"macro {bank}", at_edge and in_column and orientation == ORIENTATION[row],
+          f"{orientation} at ({box[0] / dbu:.2f}, {box[1] / dbu:.2f}), {row} row, {column} column")
+
+# Keep-outs
+halo = float(settings["MACRO_HALO"])
+check("halo setting", halo >= 20, f"{halo:g} um")
+keepouts = [grow(corners(inst.getBBox()), round(halo * dbu)) for inst in macros.values()]
+intruders = [inst.getName() for inst in cells
+             if inst.isPlaced() and any(overlaps(corners(inst.getBBox()), box) for box in keepouts)]
+check("halos", not intruders, f"{len(intruders)} cells inside a macro halo {intruders[:3]}")
+mouths = []
+if len(banks) == 6:
+    for left, right, edge in (("u_xmem0", "u_pmem0", "north"), ("u_pmem0", "u_ymem0", "north"),
+                              ("u_xmem1", "u_pmem1", "south"), ("u_pmem1", "u_ymem1", "south")):
+        x1, x2 = banks[left].getBBox().xMax(), banks[right].getBBox().xMin()
+        pin_edge = banks[left].getBBox().yMin() if edge == "north" else banks[left].getBBox().yMax()
+        covered = [corners(blockage.getBBox()) for blockage in block.getBlockages()
+                   if blockage.getBBox().xMin() <= x1 and blockage.getBBox().xMax() >= x2
+                   and blockage.getBBox().yMin() <= pin_edge <= blockage.getBBox().yMax()]
+        check(f"gap mouth {left}-{right}", bool(covered), f"{len(covered)} placement blockages")
+        mouths.extend(covered)
+mouth_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in mouths)
+crowded = [inst for inst in cells
+           if inst.isPlaced() and any(overlaps(corners(inst.getBBox()), box) for box in mouths)]
+occupied = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in crowded)
+density = 100.0 * occupied / mouth_area if mouth_area else 0.0
+check("gap mouths clear", density <= MOUTH_DENSITY,
+      f"{len(crowded)} cells, {density:.1f}% of the mouths' area, at most {MOUTH_DENSITY}%")
+
+# Pin sides
+def pin_boxes(bterm):
+    return [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+
+
+def side_of(box):
+    if box.xMin() == die[0]:
+        return "west"
+    if box.xMax() == die[2]:
+        return "east"
+    if box.yMin() == die[1]:
+        return "south"
+    if box.yMax() == die[3]:
+        return "north"
+    return "inside"
+
+
+if len(banks) == 6:
+    band = (banks["u_xmem1"].getBBox().yMax(), banks["u_xmem0"].getBBox().yMin())
+    stretches = [
+        (["sample_in_*", "sample_out_*"], "west", band, "between the macro rows"),
+        (["s_axi_*"], "south", (banks["u_pmem1"].getBBox().xMax(), banks["u_ymem1"].getBBox().xMin()),
+         "in the P1-Y1 gap"),
+        (CONTROL_PORTS, "south", (banks["u_xmem1"].getBBox().xMax(), banks["u_pmem1"].getBBox().xMin()),
+         "in the X1-P1 gap"),
+    ]
+    misplaced = []
+    counted = 0
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for patterns, side, (low, high), where in stretches:
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+                counted += 1
+                for box in pin_boxes(bterm):
+                    position = (box.yMin() + box.yMax()) / 2 if side == "west" else (box.xMin() + box.xMax()) / 2
+                    layer = box.getTechLayer().getName()
+                    if side_of(box) != side or not low <= position <= high or layer not in SIGNAL_LAYERS:
+                        misplaced.append(f"{name} ({side_of(box)}, {layer})")
+                break
+        else:
+            misplaced.append(f"{name} (no group)")
+    signals = [b for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")]
+    check("pin sides", not misplaced and counted == len(signals),
+          f"{counted} signal pins, misplaced {misplaced[:4]}")
+
+# Scan chains
+def clock_root(iterm):
+    net = iterm.getNet()
+    while net is not None and not net.getBTerms():
+        drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        driver = drivers[0].getInst()
+        source = driver.findITerm("CLK")
+        if source is None:
+            inputs = [pin for pin in driver.getITerms() if pin.isInputSignal() and pin.getNet() is not None]
+            if len(inputs) != 1:
+                return None
+            source = inputs[0]
+        net = source.getNet()
+    return net.getBTerms()[0].getName() if net is not None else None
+
+
+def buffer_root(iterm):
+    net = iterm.getNet()
+    while net is not None and not net.getBTerms():
+        drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+        if len(drivers) != 1 or not re.match(r"sg13g2_buf_", drivers[0].getInst().getMaster().getName()):
+            return None
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return net.getBTerms()[0].getName() if net is not None else None
+
+
+flops = {inst.getName(): inst for inst in cells if inst.findITerm("SCD") is not None}
+loose = [inst.getName() for inst in cells
+         if inst.findITerm("SCE") is not None and buffer_root(inst.findITerm("SCE")) != "scan_en"]
+check("scan enable", not loose, f"{len(loose)} SCE pins off scan_en {loose[:3]}")
+def scan_successors(net, index, seen=0):
+    """SCD pins and scan outputs that a net reaches, through repair buffers and delay cells."""
+    found = []
+    for bterm in net.getBTerms():
+        if bterm.getName().startswith("scan_out["):
+            found.append(bterm.getName())
+    for pin in net.getITerms():
+        name = pin.getMTerm().getName()
+        master = pin.getInst().getMaster().getName()
+        if name == "SCD":
+            found.append(pin.getInst())
+        elif pin.isInputSignal() and re.match(r"sg13g2_(buf|dlygate)", master) and seen < 50:
+            output = [out for out in pin.getInst().getITerms() if out.isOutputSignal()][0]
+            if output.getNet() is not None:
+                found.extend(scan_successors(output.getNet(), index, seen + 1))
+    return found
+
+
+chained = {}
+lengths = []
+core_chains = int(settings["SCAN_CHAINS_CORE"])
+bus_chains = int(settings["SCAN_CHAINS_BUS"])
+for index in range(core_chains + bus_chains):
+    domain = "bus_clk" if index < bus_chains else "core_clk"
+    net = block.findBTerm(f"scan_in[{index}]").getNet()
+    members = []
+    problem = None
+    while True:
+        successors = scan_successors(net, index)
+        if successors == [f"scan_out[{index}]"]:
+            break
+        if len(successors) != 1 or isinstance(successors[0], str):
+            problem = f"branches or stops after {len(members)} flops, at {[str(s) if isinstance(s, str) else s.getName() for s in successors][:3]}"
+            break
+        flop = successors[0]
+        if flop.getName() in chained:
+            problem = f"meets {flop.getName()} twice"
+            break
+        members.append(flop)
+        chained[flop.getName()] = index
+        net = flop.findITerm("Q").getNet()
+        if net is None:
+            problem = f"stops at {flop.getName()}"
+            break
+    foreign = [flop.getName() for flop in members if clock_root(flop.findITerm("CLK")) != domain]
+    if members and fnmatch.fnmatchcase(members[-1].getName(), "*first_stage_reg"):
+        problem = f"ends on the synchronizer stage {members[-1].getName()}"
+    check(f"chain {index}", problem is None and not foreign and members,
+          f"{domain}, {len(members)} flops{', ' + problem if problem else ''}"
+          f"{', other clocks ' + str(foreign[:3]) if foreign else ''}")
+    if domain == "core_clk":
+        lengths.append(len(members))
+unchained = sorted(set(flops) - set(chained))
+check("chain coverage", not unchained, f"{len(chained)} of {len(flops)} scan flops chained {unchained[:3]}")
+if lengths:
+    spread = (max(lengths) - min(lengths)) / max(lengths)
+    check("chain balance", spread <= CHAIN_BALANCE, f"core_clk chains {min(lengths)} to {max(lengths)} flops")
+
+# Routing layers
+routing = limits.get("routing", {})
+check("signal layers", settings["MIN_ROUTING_LAYER"] == "Metal2"
+      and settings["MAX_ROUTING_LAYER"] == routing.get("top_layer"),
+      f"{settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}, limit {routing.get('top_layer')}")
+supply_layers = set()
+for net in block.getNets():
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                continue
+            supply_layers.add(box.getTechLayer().getName())
+supply_pins = {box.getTechLayer().getName() for bterm in block.getBTerms()
+               if bterm.getSigType() in ("POWER", "GROUND") for box in pin_boxes(bterm)}
+top_supply = routing.get("top_supply_layer")
+check("supply layers", "TopMetal2" not in supply_layers and settings["STRAP_LAYER"] == top_supply
+      and supply_pins == {top_supply},
+      f"grid on {sorted(supply_layers)}, supply pins on {sorted(supply_pins)}")
+wired = {box.getTechLayer().getName() for net in block.getNets() if not net.isSpecial()
+         for wire in [net.getWire()] if wire is not None for box in wire.getShapes()}
+check("signal wiring", wired <= set(SIGNAL_LAYERS) | {"Metal1"}, f"signal wires on {sorted(wired)}")
+
+print(f"check_floorplan: {len(failures)} failed" if failures else "check_floorplan: all passed")
+sys.exit(1 if failures else 0)

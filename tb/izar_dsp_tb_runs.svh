@@ -1,0 +1,1691 @@
+// Runs of izar_dsp_tb, included inside the bench module
+
+  // ------------------------------------------------------------------------------------------
+  // Sustained workload
+  // ------------------------------------------------------------------------------------------
+
+  localparam int IDLE_CYCLES = 3000;
+
+  bit fir_running = 0;
+
+  // Back-to-back host reads of X and Y while the FIR runs. Words that the program changes are
+  // only checked for their response.
+  task automatic host_reads_during_run();
+    logic [31:0] data;
+    int index;
+    bit use_y;
+    int reads = 0;
+    while (fir_running) begin
+      index = random_below(WORDS);
+      use_y = chance(50);
+      read_ok((use_y ? Y_BASE : X_BASE) + 16'(4 * index), data);
+      if (use_y && vector_y[index] == vector_yres[index])
+        expect_equal($sformatf("Y word %0d read during the FIR", index), data, vector_y[index]);
+      if (!use_y && vector_x[index] == vector_xres[index] && !x_word_touched(index))
+        expect_equal($sformatf("X word %0d read during the FIR", index), data, vector_x[index]);
+      reads++;
+    end
+    $display("FIR: %0d host reads of X and Y during the run", reads);
+  endtask
+
+  // A word near any word that the program changes may change and change back.
+  function automatic bit x_word_touched(int index);
+    for (int i = index - 64; i <= index + 64; i++)
+      if (i >= 0 && i < WORDS && vector_x[i] != vector_xres[i])
+        return 1;
+    return 0;
+  endfunction
+
+  // Block period over block size, from the first output of one block to the first of the
+  // next, so the work between blocks counts too. The last block has no successor.
+  function automatic real worst_block_spacing(int count);
+    real worst = 0;
+    real spacing;
+    for (int first = 0; first + FIR_BLOCK < count; first += FIR_BLOCK) begin
+      spacing = real'(out_cycles[first + FIR_BLOCK] - out_cycles[first]) / real'(FIR_BLOCK);
+      if (spacing > worst)
+        worst = spacing;
+    end
+    return worst;
+  endfunction
+
+  task automatic run_workload();
+    int events_before;
+    real active_start;
+    real active_end;
+    real idle_start;
+    real idle_end;
+    real spacing;
+    logic [31:0] status;
+    int outputs_before;
+    int events_before_idle;
+
+    // filterbank, with random gaps on both streams
+    in_valid_percent = 60;
+    out_ready_percent = 70;
+    run_model_program("filterbank", 200000);
+
+    // FIR with the host reading X and Y back to back; the output is always taken so that
+    // sample_out shows the core's own pace.
+    in_valid_percent = 90;
+    out_ready_percent = 100;
+    start_model_program("fir64", events_before);
+    fir_running = 1;
+    fork
+      host_reads_during_run();
+      begin
+        wait_output(200000);
+        fir_running = 0;
+      end
+    join
+
+    if (out_total > FIR_BLOCK) begin
+      spacing = worst_block_spacing(out_total);
+      active_start = real'(out_cycles[0]) * period_ns;
+      active_end = real'(out_cycles[out_total - 1]) * period_ns;
+      $display("FIGURE fir_cycles_per_sample %0.2f", spacing);
+      if (spacing > 38.0)
+        error($sformatf("FIR takes %0.2f cycles per output sample, more than 38", spacing));
+    end else begin
+      error("fir64 gave too few outputs to measure");
+      active_start = 0;
+      active_end = 0;
+    end
+
+    // WAIT phase: the FIR waits for a block that never comes, with both clocks running and
+    // no bus or stream traffic.
+    core_cycles(100);
+    read_status(status);
+    if (status[1:0] != 2'b10)
+      error($sformatf("WAIT phase: STATUS is 0x%08h, expected waiting and not halted", status));
+    outputs_before = out_received;
+    events_before_idle = event_count;
+    core_cycles(4);
+    idle_start = $realtime;
+    core_cycles(IDLE_CYCLES);
+    idle_end = $realtime;
+    if (out_received != outputs_before || event_count != events_before_idle)
+      error("WAIT phase: the core produced output while waiting");
+
+    // a halt request ends the wait with PC at the WAIT
+    halt_core("fir64");
+    check_final_state("fir64", events_before);
+
+    $display("FIGURE active_start_ns %0.1f", active_start);
+    $display("FIGURE active_end_ns %0.1f", active_end);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Branches
+  // ------------------------------------------------------------------------------------------
+
+  // Three measured cases, each between two EVENT pulses: a plain taken branch (one instruction
+  // between the EVENT and the branch), a branch on a register written just before it, and a
+  // branch at the target of another branch with 32-bit delay slots at odd halfwords.
+  task automatic run_branch_timing(output int worst);
+    int first_event;
+    int measured [0:2];
+    int after_halt;
+
+    code_clear();
+    // case 1: EVENT, BR always to an odd target
+    put16(event_pulse());                 // 0
+    put32(branch(0, 0, 7));               // 1
+    put16(addq(2, 1));                    // 3 slot
+    put16(addq(3, 1));                    // 4 slot
+    put16(halt());                        // 5 skipped
+    put16(halt());                        // 6 skipped
+    put16(event_pulse());                 // 7 target
+
+    // case 2: condition written by the instruction before the branch
+    put16(event_pulse());                 // 8
+    put16(addq(1, 1));                    // 9 R1 = 1
+    put32(branch(2, 1, 19));              // 10 BR R1 != 0
+    put32(movi(4, 16'h1234));             // 12 slot
+    put32(movi(5, 16'h5678));             // 14 slot
+    put16(halt());                        // 16 skipped
+    put16(halt());                        // 17 skipped
+    put16(halt());                        // 18 skipped
+    put16(event_pulse());                 // 19 target
+
+    // case 3: a branch whose target is another branch, with 32-bit slots
+    put16(event_pulse());                 // 20
+    put32(branch(0, 0, 27));              // 21
+    put16(nop());                         // 23 slot
+    put16(nop());                         // 24 slot
+    put16(halt());                        // 25 skipped
+    put16(halt());                        // 26 skipped
+    put32(branch(4, 4, 37));              // 27 BR R4 >= 0
+    put32(movi(6, 1));                    // 29 slot
+    put32(movi(7, 2));                    // 31 slot
+    put16(halt());                        // 33 skipped
+    put16(halt());                        // 34 skipped
+    put16(halt());                        // 35 skipped
+    put16(halt());                        // 36 skipped
+    put16(event_pulse());                 // 37 target
+
+    // a branch not taken falls through after its slots
+    put32(branch(1, 1, 5));               // 38 BR R1 == 0, not taken
+    put16(addq(8, 3));                    // 40 slot
+    put16(addq(8, 4));                    // 41 slot
+
+    for (int r = 2; r <= 8; r++)
+      put16(out_reg(r));                  // 42..48
+    put16(halt());                        // 49
+    after_halt = 50;
+
+    streams_clear();
+    out_expected[0] = 1;
+    out_expected[1] = 1;
+    out_expected[2] = 32'h1234;
+    out_expected[3] = 32'h5678;
+    out_expected[4] = 1;
+    out_expected[5] = 2;
+    out_expected[6] = 7;
+    expect_outputs(7);
+
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    first_event = event_count;
+    code_start(0);
+    wait_irq_halt(5000, "branch timing");
+    wait_output(2000);
+    expect_pc(after_halt, "branch timing");
+    if (event_count - first_event != 6)
+      stop_now($sformatf("branch timing: %0d EVENT pulses, expected 6", event_count - first_event));
+
+    // EVENT to branch is one issue cycle in cases 1 and 3, two in case 2. The first branch of
+    // case 3 takes at least the three cycles that its slots need, so the rest is charged to the
+    // second one.
+    measured[0] = int'(event_cycles[first_event + 1] - event_cycles[first_event]) - 1;
+    measured[1] = int'(event_cycles[first_event + 3] - event_cycles[first_event + 2]) - 2;
+    measured[2] = int'(event_cycles[first_event + 5] - event_cycles[first_event + 4]) - 1 - 3;
+    $display("branch to target: %0d cycles plain, %0d with the condition just written, %0d at a target",
+             measured[0], measured[1], measured[2]);
+    worst = measured[0];
+    for (int i = 1; i < 3; i++)
+      if (measured[i] > worst)
+        worst = measured[i];
+  endtask
+
+  // Pair the model program's EVENT pulses. Each measured branch has an EVENT one or two
+  // instructions before it and an EVENT at its target.
+  task automatic model_branch_timing(int events_before, inout int worst);
+    int pairs = 0;
+    int site;
+    int address;
+    int gap;
+    logic [15:0] first;
+    find_events();
+    if (event_sites % 2 != 0 || event_count - events_before != event_sites) begin
+      $display("branches: %0d EVENT sites and %0d pulses do not pair, model program not measured",
+               event_sites, event_count - events_before);
+      return;
+    end
+    for (int pair = 0; pair < event_sites / 2; pair++) begin
+      site = event_addresses[2 * pair];
+      address = site + 1;
+      gap = 1;
+      first = program_halfword(address);
+      if (!(first[15:14] == 2'b10 && first[13:10] == 4'd3)) begin
+        address += instruction_length(address);
+        gap = 2;
+      end
+      first = program_halfword(address);
+      if (first[15:14] == 2'b10 && first[13:10] == 4'd3) begin
+        pairs++;
+        gap = int'(event_cycles[events_before + 2 * pair + 1] - event_cycles[events_before + 2 * pair]) - gap;
+        $display("branches: branch at halfword %0d reached its target after %0d cycles", address, gap);
+        if (gap > worst)
+          worst = gap;
+      end
+    end
+    $display("branches: %0d branches of the model program measured", pairs);
+  endtask
+
+  task automatic run_branches();
+    int worst;
+    int events_before;
+    run_branch_timing(worst);
+    start_model_program("branches", events_before);
+    wait_program_end("branches", 100000);
+    check_final_state("branches", events_before);
+    model_branch_timing(events_before, worst);
+    $display("FIGURE branch_target_cycles %0d", worst);
+    if (worst > 5)
+      error($sformatf("a taken branch reached its target after %0d cycles, more than 5", worst));
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Dependent MACs
+  // ------------------------------------------------------------------------------------------
+
+  function automatic logic [31:0] mac_single(int op, int acc, int rx, int rx_high, int ry, int ry_high);
+    return {1'b1, 1'b0, 4'd7, 2'(op), 2'(acc), 4'(rx), 1'(rx_high), 4'(ry), 1'(ry_high), 12'd0};
+  endfunction
+
+  function automatic logic [31:0] mac_dual(int op0, int acc0, int op1, int acc1, int rx, int ry);
+    return {2'b11, 2'(op0), 2'(acc0), 2'(op1), 2'(acc1), 4'(rx), 4'(ry), 7'd0, 7'd0};
+  endfunction
+
+  function automatic logic [31:0] outr(int acc, int shift);
+    return {1'b1, 1'b0, 4'd10, 2'(acc), 19'd0, 5'(shift)};
+  endfunction
+
+  function automatic logic [31:0] movhi(int rd, int k);
+    return {1'b1, 1'b0, 4'd1, 6'd0, 4'(rd), 16'(k)};
+  endfunction
+
+  // Q15 x Q15 product, shifted left by one and sign-extended to 40 bits
+  function automatic logic signed [39:0] product(logic [15:0] a, logic [15:0] b);
+    logic signed [31:0] full;
+    full = $signed(a) * $signed(b);
+    return 40'($signed({full, 1'b0}));
+  endfunction
+
+  function automatic logic [31:0] saturate(logic signed [39:0] value);
+    if (value > 40'sh00_7FFF_FFFF)
+      return 32'h7FFF_FFFF;
+    if (value < -40'sh00_8000_0000)
+      return 32'h8000_0000;
+    return value[31:0];
+  endfunction
+
+  task automatic run_mac_timing(output int worst);
+    int first_event;
+    int chain = 24;
+    int stalls [0:1];
+    logic [15:0] a0 = 16'h0123;
+    logic [15:0] a1 = 16'hF234;
+    logic [15:0] b0 = 16'h0345;
+    logic [15:0] b1 = 16'h0456;
+    logic signed [39:0] sum0 = 0;
+    logic signed [39:0] sum1 = 0;
+    logic signed [39:0] sum2 = 0;
+
+    code_clear();
+    put32(movi(1, a0));
+    put32(movhi(1, a1));
+    put32(movi(2, b0));
+    put32(movhi(2, b1));
+    put16(nop());
+    put16(nop());
+    put16(event_pulse());
+    for (int i = 0; i < chain; i++)
+      put32(mac_dual(1, 0, 1, 1, 1, 2));
+    put16(event_pulse());
+    for (int i = 0; i < chain; i++)
+      put32(mac_single(i == 0 ? 3 : (i % 3 == 2 ? 2 : 1), 2, 1, 0, 2, 1));
+    put16(event_pulse());
+    put32(outr(0, 0));
+    put32(outr(1, 0));
+    put32(outr(2, 0));
+    put16(halt());
+
+    for (int i = 0; i < chain; i++) begin
+      sum0 += product(a0, b0);
+      sum1 += product(a1, b1);
+      if (i == 0)
+        sum2 = product(a0, b1);
+      else if (i % 3 == 2)
+        sum2 -= product(a0, b1);
+      else
+        sum2 += product(a0, b1);
+    end
+    streams_clear();
+    out_expected[0] = saturate(sum0);
+    out_expected[1] = saturate(sum1);
+    out_expected[2] = saturate(sum2);
+    expect_outputs(3);
+
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    first_event = event_count;
+    code_start(0);
+    wait_irq_halt(5000, "MAC chain");
+    wait_output(2000);
+    if (event_count - first_event != 3)
+      stop_now($sformatf("MAC chain: %0d EVENT pulses, expected 3", event_count - first_event));
+    stalls[0] = int'(event_cycles[first_event + 1] - event_cycles[first_event]) - (chain + 1);
+    stalls[1] = int'(event_cycles[first_event + 2] - event_cycles[first_event + 1]) - (chain + 1);
+    $display("MAC chain: %0d stall cycles in %0d dual MACs, %0d in %0d single MACs",
+             stalls[0], chain, stalls[1], chain);
+    worst = stalls[0] > stalls[1] ? stalls[0] : stalls[1];
+  endtask
+
+  // Pairs of instructions between two EVENTs, each with the cycles that the interlock table of
+  // the specification makes the second one lose.
+  task automatic run_interlock_timing();
+    int first_event;
+    int cases = 0;
+    int seen;
+    int lost [0:31];
+
+    code_clear();
+    for (int r = 1; r <= 4; r++)
+      put32(movi(r, 16'h0100 * r + 16'h0011));
+    for (int a = 0; a < 4; a++)
+      put16(accumulate(5, a, 0, a + 1));
+    put16(nop());
+    put16(nop());
+
+    `define INTERLOCK_CASE(first, second, cycles) \
+      put16(event_pulse()); first; second; lost[cases] = cycles; cases++;
+
+    `INTERLOCK_CASE(put16(addq(1, 1)), put16(alu(1, 2, 1)), 1)
+    `INTERLOCK_CASE(put16(addq(1, 1)), put16(addq(2, 1)), 0)
+    `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put32(outr(0, 0)), 1)
+    `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put32(outr(1, 0)), 0)
+    `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put16(accumulate(1, 1, 0, 0)), 1)
+    `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put16(accumulate(1, 0, 1, 0)), 1)
+    `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put32(mac_single(1, 0, 3, 0, 4, 0)), 0)
+    `INTERLOCK_CASE(put32(mac_dual(1, 0, 2, 1, 1, 2)), put32(mac_dual(1, 0, 1, 1, 3, 4)), 0)
+    `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put32(shift_accumulator(0, 1)), 1)
+    `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put16(round_to(5, 0, 16)), 1)
+    `INTERLOCK_CASE(put16(accumulate(5, 2, 0, 1)), put16(accumulate(1, 3, 2, 0)), 1)
+    `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put16(accumulate(3, 1, 2, 0)), 0)
+    `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put16(accumulate(7, 1, 0, 0)), 1)
+    `INTERLOCK_CASE(put32(mac_single(1, 1, 1, 0, 2, 0)), put16(accumulate(4, 2, 1, 0)), 1)
+    `INTERLOCK_CASE(put32(mac_single(1, 1, 1, 0, 2, 0)), put16(accumulate(2, 2, 3, 0)), 0)
+    `INTERLOCK_CASE(put16(addq(3, 1)), put16(accumulate(5, 1, 0, 3)), 1)
+    `INTERLOCK_CASE(put32(mac_single(1, 2, 1, 0, 2, 0)), put16(accumulate(0, 2, 0, 0)), 0)
+    `undef INTERLOCK_CASE
+
+    put16(event_pulse());
+    put16(halt());
+
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    expect_outputs(2);
+    out_checking = 0;
+    first_event = event_count;
+    code_start(0);
+    wait_irq_halt(5000, "interlocks");
+    wait_output(500);
+    if (event_count - first_event != cases + 1)
+      stop_now($sformatf("interlocks: %0d EVENT pulses, expected %0d", event_count - first_event, cases + 1));
+    for (int i = 0; i < cases; i++) begin
+      seen = int'(event_cycles[first_event + i + 1] - event_cycles[first_event + i]) - 3;
+      if (seen != lost[i])
+        error($sformatf("interlock case %0d lost %0d cycles, the specification gives %0d", i, seen, lost[i]));
+    end
+    $display("interlocks: %0d instruction pairs timed", cases);
+  endtask
+
+  // Straight-line code between the model program's EVENT pairs
+  task automatic model_mac_timing(int events_before, inout int worst);
+    int expected;
+    int seen;
+    find_events();
+    if (event_sites % 2 != 0 || event_count - events_before != event_sites) begin
+      $display("mac_chain: %0d EVENT sites and %0d pulses do not pair, model program not measured",
+               event_sites, event_count - events_before);
+      return;
+    end
+    for (int pair = 0; pair < event_sites / 2; pair++) begin
+      expected = instructions_between(event_addresses[2 * pair], event_addresses[2 * pair + 1]);
+      seen = int'(event_cycles[events_before + 2 * pair + 1] - event_cycles[events_before + 2 * pair]);
+      $display("mac_chain: %0d cycles for %0d instructions between EVENTs", seen, expected);
+      if (seen - expected > worst)
+        worst = seen - expected;
+    end
+  endtask
+
+  task automatic run_mac();
+    int worst;
+    int events_before;
+    run_mac_timing(worst);
+    run_interlock_timing();
+    start_model_program("mac_chain", events_before);
+    wait_program_end("mac_chain", 100000);
+    check_final_state("mac_chain", events_before);
+    model_mac_timing(events_before, worst);
+    $display("FIGURE mac_stall_cycles %0d", worst);
+    if (worst != 0)
+      error($sformatf("dependent MACs stalled for %0d cycles", worst));
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Directed programs
+  // ------------------------------------------------------------------------------------------
+
+  function automatic logic [31:0] seta(int unit, int register, int pointer, int value);
+    return {1'b1, 1'b0, 4'd6, 1'(unit), 3'(register), 2'(pointer), 1'b0, 4'd0, 4'd0, 11'(value)};
+  endfunction
+
+  function automatic logic [31:0] seta_from(int unit, int register, int pointer, int rs);
+    return {1'b1, 1'b0, 4'd6, 1'(unit), 3'(register), 2'(pointer), 1'b1, 4'(rs), 4'd0, 11'd0};
+  endfunction
+
+  // kind 0 LD32, 1 LD16, 2 ST32, 3 ST16; modify 0 none, 1 post +M, 2 post +k, 3 pre +k
+  function automatic logic [31:0] load_store(int memory, int kind, int pointer, int rd, int modify, int offset);
+    return {1'b1, 1'b0, 4'd5, 1'(memory), 2'(kind), 2'(pointer), 4'(rd), 2'(modify), 4'd0, 11'(offset)};
+  endfunction
+
+  function automatic logic [15:0] load_store_short(int memory, int kind, int pointer, int rd);
+    return 16'h6000 | 16'(memory << 11) | 16'(kind << 9) | 16'(pointer << 7) | 16'(rd);
+  endfunction
+
+  // A dual MAC move is {kind, pointer, register}, kind 0 none, 1 LD32, 2 LD16, 3 ST16
+  function automatic logic [6:0] move(int kind, int pointer, int register);
+    return {2'(kind), 2'(pointer), 3'(register)};
+  endfunction
+
+  function automatic logic [31:0] dual_move(logic [6:0] x_move, logic [6:0] y_move);
+    return {2'b11, 2'd0, 2'd0, 2'd0, 2'd0, 4'd0, 4'd0, x_move, y_move};
+  endfunction
+
+  function automatic logic [15:0] accumulate(int op, int an, int am, int rs);
+    return 16'h4000 | 16'(op << 8) | 16'(an << 6) | 16'(am << 4) | 16'(rs);
+  endfunction
+
+  function automatic logic [15:0] round_to(int rd, int an, int shift);
+    return 16'h5000 | 16'(rd << 8) | 16'(an << 6) | 16'(shift & 5'h1F);
+  endfunction
+
+  function automatic logic [31:0] shift_accumulator(int an, int shift);
+    return {1'b1, 1'b0, 4'd9, 2'(an), 18'd0, 6'(shift)};
+  endfunction
+
+  // Halfword patterns of X and Y for the load tests, negative in X and positive in Y
+  function automatic logic [15:0] x_half(int address);
+    return 16'h9000 + 16'(address * 3);
+  endfunction
+
+  function automatic logic [15:0] y_half(int address);
+    return 16'h3000 + 16'(address * 5);
+  endfunction
+
+  function automatic logic [31:0] memory_pair(bit use_y, int address);
+    return use_y ? {y_half(address + 1), y_half(address)} : {x_half(address + 1), x_half(address)};
+  endfunction
+
+  function automatic logic [31:0] memory_half(bit use_y, int address);
+    logic [15:0] half;
+    half = use_y ? y_half(address) : x_half(address);
+    return {{16{half[15]}}, half};
+  endfunction
+
+  task automatic load_patterns(int first_word, int words);
+    for (int w = first_word; w < first_word + words; w++) begin
+      write_ok(X_BASE + 16'(4 * w), memory_pair(0, 2 * w));
+      write_ok(Y_BASE + 16'(4 * w), memory_pair(1, 2 * w));
+    end
+  endtask
+
+  task automatic expect_word(int index, logic [31:0] value);
+    out_expected[index] = value;
+  endtask
+
+  task automatic run_code(string name, int outputs, int end_pc, logic [31:0] irq_expected);
+    logic [31:0] data;
+    expect_outputs(outputs);
+    code_load();
+    code_start(0);
+    wait_irq_halt(20000, name);
+    wait_output(2000);
+    expect_pc(end_pc, name);
+    read_ok(IRQ_STATUS, data);
+    expect_equal({name, ": IRQ_STATUS"}, data & 32'h7, irq_expected);
+    $display("program %s: %0d halfwords, %0d output words checked", name, code_size, outputs);
+  endtask
+
+  // Loads of every halfword alignment in both memories, and dual moves into R0 to R7 through
+  // both moves, so that both register write ports reach every register.
+  task automatic directed_loads();
+    int outputs = 0;
+    int base;
+
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    load_patterns(0, 48);
+    code_clear();
+
+    for (int memory = 0; memory < 2; memory++) begin
+      base = 8 + 24 * memory;
+      put32(seta(memory, 0, 1, base));
+      put32(seta(memory, 1, 1, 1));
+      for (int i = 0; i < 4; i++)
+        put16(load_store_short(memory, 1, 1, 1 + i));
+      for (int i = 0; i < 4; i++)
+        put16(load_store_short(memory, 0, 1, 5 + i));
+      for (int i = 0; i < 4; i++)
+        put32(load_store(memory, 0, 1, 9 + i, 3, 2 * i + 1));
+      for (int r = 1; r <= 12; r++)
+        put16(out_reg(r));
+      for (int i = 0; i < 4; i++)
+        expect_word(outputs + i, memory_half(memory, base + i));
+      for (int i = 0; i < 4; i++)
+        expect_word(outputs + 4 + i, memory_pair(memory, base + 4 + i));
+      for (int i = 0; i < 4; i++)
+        expect_word(outputs + 8 + i, memory_pair(memory, base + 8 + (i + 1) * (i + 1)));
+      outputs += 12;
+    end
+
+    // dual moves, X into R0 to R3 and Y into R4 to R7, then the other way round
+    put32(seta(0, 0, 0, 64));
+    put32(seta(0, 1, 0, 2));
+    put32(seta(1, 0, 0, 72));
+    put32(seta(1, 1, 0, 2));
+    for (int group = 0; group < 2; group++) begin
+      for (int i = 0; i < 4; i++)
+        put32(dual_move(move(1, 0, group == 0 ? i : 4 + i), move(1, 0, group == 0 ? 4 + i : i)));
+      for (int r = 0; r < 8; r++)
+        put16(out_reg(r));
+      for (int i = 0; i < 4; i++) begin
+        expect_word(outputs + (group == 0 ? i : 4 + i), memory_pair(0, 64 + 8 * group + 2 * i));
+        expect_word(outputs + (group == 0 ? 4 + i : i), memory_pair(1, 72 + 8 * group + 2 * i));
+      end
+      outputs += 8;
+    end
+
+    // LD16 moves, both moves into one register (the Y value wins), and ST16 of the old value
+    put32(seta(0, 1, 0, 1));
+    put32(seta(1, 1, 0, 1));
+    put32(dual_move(move(2, 0, 6), move(2, 0, 7)));
+    put32(dual_move(move(1, 0, 5), move(1, 0, 5)));
+    put32(seta(1, 0, 1, 90));
+    put32(seta(1, 1, 1, 1));
+    put32(dual_move(move(1, 0, 6), move(3, 1, 6)));
+    put16(out_reg(6));
+    put16(out_reg(7));
+    put16(out_reg(5));
+    expect_word(outputs, memory_pair(0, 82));
+    expect_word(outputs + 1, memory_half(1, 88));
+    expect_word(outputs + 2, memory_pair(1, 89));
+    outputs += 3;
+    put16(halt());
+
+    run_code("loads", outputs, code_size, 32'h1);
+    read_expect(Y_BASE + 16'd180, {y_half(91), x_half(80)}, "ST16 move of the register before the load");
+  endtask
+
+  // Accumulator reference of the specification
+  logic signed [39:0] accumulators [0:3];
+
+  function automatic logic signed [39:0] sext40(logic [31:0] value);
+    return 40'($signed(value));
+  endfunction
+
+  function automatic logic [31:0] round_sat(logic signed [39:0] value, int shift);
+    logic signed [40:0] wide;
+    wide = 41'(value);
+    if (shift > 0)
+      wide = wide + (41'sd1 <<< (shift - 1));
+    wide = wide >>> shift;
+    if (wide > 41'sh0_7FFF_FFFF)
+      return 32'h7FFF_FFFF;
+    if (wide < -41'sh0_8000_0000)
+      return 32'h8000_0000;
+    return wide[31:0];
+  endfunction
+
+  // One MAC lane: op 0 none, 1 MAC, 2 MSU, 3 MPY
+  function automatic logic signed [39:0] lane_result(int op, logic signed [39:0] accumulator, logic [15:0] x,
+                                                     logic [15:0] y);
+    case (op)
+      1: return accumulator + product(x, y);
+      2: return accumulator - product(x, y);
+      3: return product(x, y);
+      default: return accumulator;
+    endcase
+  endfunction
+
+  // Random accumulator operations, each result rounded out at random shifts. Indices and
+  // operand registers are random, so most instructions read what the one before wrote.
+  task automatic directed_accumulators();
+    logic [31:0] registers [1:6];
+    int outputs = 0;
+    int op;
+    int an;
+    int am;
+    int rs;
+    int shift;
+    int choice;
+    int op1;
+    int rx;
+    int ry;
+    int rx_high;
+    int ry_high;
+    logic signed [39:0] result;
+
+    registers[1] = 32'h7FFF_FFF0;
+    registers[2] = 32'h8000_0010;
+    registers[3] = 32'h0001_2345;
+    registers[4] = 32'hFFFE_DCBA;
+    registers[5] = 32'h8000_8000;
+    registers[6] = {16'(random_below(65536)), 16'(random_below(65536))};
+
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_clear();
+    for (int r = 1; r <= 6; r++) begin
+      put32(movi(r, registers[r][15:0]));
+      put32(movhi(r, registers[r][31:16]));
+    end
+    for (int a = 0; a < 4; a++) begin
+      put16(accumulate(5, a, 0, a + 1));
+      accumulators[a] = sext40(registers[a + 1]);
+    end
+
+    for (int i = 0; i < 120; i++) begin
+      if (i % 30 == 29) begin
+        rs = 1 + random_below(6);
+        registers[rs] = {16'(random_below(65536)), 16'(random_below(65536))};
+        put32(movi(rs, registers[rs][15:0]));
+        put32(movhi(rs, registers[rs][31:16]));
+      end
+      choice = random_below(13);
+      an = random_below(4);
+      am = random_below(4);
+      rs = 1 + random_below(6);
+      case (choice)
+        0, 1, 2, 3, 4, 5, 6, 7: begin
+          op = choice;
+          if (op == 0)
+            put16(accumulate(0, an, 0, 0));
+          else if (op == 5 || op == 6)
+            put16(accumulate(op, an, 0, rs));
+          else
+            put16(accumulate(op, an, am, 0));
+          case (op)
+            0: result = 0;
+            1: result = accumulators[an] + accumulators[am];
+            2: result = accumulators[an] - accumulators[am];
+            3: result = accumulators[am];
+            4: result = -accumulators[am];
+            5: result = sext40(registers[rs]);
+            6: result = accumulators[an] + sext40(registers[rs]);
+            default: result = sext40(round_sat(accumulators[am], 0));
+          endcase
+        end
+        8: begin
+          shift = int'(random_below(25)) - 12;
+          put32(shift_accumulator(an, shift));
+          result = shift >= 0 ? accumulators[an] <<< shift : accumulators[an] >>> -shift;
+        end
+        9, 10: begin
+          op = random_below(4);
+          op1 = random_below(4);
+          am = (an + 1 + random_below(3)) % 4;
+          rx = 1 + random_below(6);
+          ry = 1 + random_below(6);
+          if (op == 0 && op1 == 0)
+            op = 1;
+          put32(mac_dual(op, an, op1, am, rx, ry));
+          result = lane_result(op, accumulators[an], registers[rx][15:0], registers[ry][15:0]);
+          accumulators[am] = lane_result(op1, accumulators[am], registers[rx][31:16], registers[ry][31:16]);
+        end
+        default: begin
+          op = 1 + random_below(3);
+          rx = 1 + random_below(6);
+          ry = 1 + random_below(6);
+          rx_high = random_below(2);
+          ry_high = random_below(2);
+          put32(mac_single(op, an, rx, rx_high, ry, ry_high));
+          result = product(rx_high ? registers[rx][31:16] : registers[rx][15:0],
+                           ry_high ? registers[ry][31:16] : registers[ry][15:0]);
+          if (op == 1)
+            result = accumulators[an] + result;
+          else if (op == 2)
+            result = accumulators[an] - result;
+        end
+      endcase
+      accumulators[an] = result;
+
+      if (chance(60)) begin
+        shift = random_below(32);
+        if (chance(50)) begin
+          put32(outr(an, shift));
+        end else begin
+          put16(round_to(7, an, shift));
+          put16(out_reg(7));
+        end
+        expect_word(outputs, round_sat(accumulators[an], shift));
+        outputs++;
+      end
+    end
+    for (int a = 0; a < 4; a++) begin
+      put32(outr(a, 0));
+      expect_word(outputs, round_sat(accumulators[a], 0));
+      outputs++;
+    end
+    put16(halt());
+    run_code("accumulators", outputs, code_size, 32'h1);
+  endtask
+
+  // Instructions that are fetched but never issued must leave no trace: a SETA and an illegal
+  // word behind a taken branch's slots, and the same behind a HALT.
+  task automatic directed_shadow();
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    write_ok(Y_BASE, 32'h0);
+    write_ok(Y_BASE + 16'h0248, 32'h0);
+    write_ok(X_BASE + 16'd12, 32'h0);
+    code_clear();
+    put32(movi(1, 5));                    // 0
+    put32(branch(0, 0, 12));              // 2
+    put16(nop());                         // 4 slot
+    put16(nop());                         // 5 slot
+    put32(32'hBC00_0000);                 // 6 skipped, illegal
+    put32(seta(1, 0, 0, 16'h124));        // 8 skipped
+    put16(halt());                        // 10 skipped
+    put16(halt());                        // 11 skipped
+    put32(load_store(1, 2, 0, 1, 0, 0));  // 12 ST32 R1, Y[I0]
+    put16(addq(2, 7));                    // 14
+    put32(seta_from(0, 0, 2, 2));         // 15 X.I2 = R2, just written
+    put32(branch(0, 0, 28));              // 17
+    put16(load_store_short(0, 3, 2, 1));  // 19 slot: ST16 R1, X[I2]+M
+    put16(nop());                         // 20 slot
+    put32(seta(1, 0, 0, 16'h124));        // 21 skipped
+    put32(32'hBC00_0000);                 // 23 skipped, illegal
+    put16(halt());                        // 25 skipped
+    put16(halt());                        // 26 skipped
+    put16(halt());                        // 27 skipped
+    put16(out_reg(1));                    // 28
+    put16(halt());                        // 29
+    put32(32'hBC00_0000);                 // 30 illegal, behind the HALT
+    put32(seta(1, 0, 0, 16'h124));        // 32 behind the HALT
+    expect_word(0, 5);
+    run_code("shadow", 1, 30, 32'h1);
+    read_expect(Y_BASE, 32'h5, "ST32 through Y.I0 after a skipped SETA");
+    read_expect(Y_BASE + 16'h0248, 32'h0, "Y word that a skipped SETA points at");
+    read_expect(X_BASE + 16'd12, 32'h0005_0000, "ST16 through a pointer set from a register just written");
+
+    // the SETA behind the HALT must not have moved Y.I0 either
+    code_clear();
+    put32(load_store(1, 2, 0, 1, 0, 0));
+    put16(halt());
+    write_ok(Y_BASE, 32'h0);
+    run_code("shadow of HALT", 0, 3, 32'h1);
+    read_expect(Y_BASE, 32'h5, "ST32 through Y.I0 after a SETA behind a HALT");
+  endtask
+
+  // Bit-reversed stepping over the largest buffer (L = 1024) in both memories
+  task automatic directed_bit_reverse();
+    int address;
+    int order [0:7];
+
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_clear();
+    for (int memory = 0; memory < 2; memory++) begin
+      put32(seta(memory, 2, 3, 1024));
+      put32(seta(memory, 4, 3, 2));
+      put32(seta(memory, 0, 3, 0));
+      put32(seta(memory, 1, 3, 512));
+      for (int i = 0; i < 8; i++)
+        put16(load_store_short(memory, 1, 3, 1 + i));
+      for (int i = 0; i < 8; i++)
+        put16(out_reg(1 + i));
+    end
+    put16(halt());
+
+    // with d = L / 2 the pointer walks 0, 512, 256, 768, 128, ...
+    for (int i = 0; i < 8; i++) begin
+      address = 0;
+      for (int bit_index = 0; bit_index < 3; bit_index++)
+        if ((i & (1 << bit_index)) != 0)
+          address |= 512 >> bit_index;
+      order[i] = address;
+      write_ok(X_BASE + 16'(2 * address), memory_pair(0, address));
+      write_ok(Y_BASE + 16'(2 * address), memory_pair(1, address));
+    end
+    for (int memory = 0; memory < 2; memory++)
+      for (int i = 0; i < 8; i++)
+        expect_word(8 * memory + i, memory_half(memory, order[i]));
+    run_code("bit-reversed", 16, code_size, 32'h1);
+  endtask
+
+  // Modulo buffers of 1,500 halfwords, stepped across their end in both directions
+  task automatic directed_large_modulo();
+    int base = 100;
+    int length = 1500;
+    int pointer;
+    int outputs = 0;
+    int steps [0:5];
+
+    steps[0] = 600;
+    steps[1] = 700;
+    steps[2] = 300;
+    steps[3] = -900;
+    steps[4] = -1000;
+    steps[5] = 1000;
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_clear();
+    for (int memory = 0; memory < 2; memory++) begin
+      put32(seta(memory, 3, 1, base));
+      put32(seta(memory, 2, 1, length));
+      put32(seta(memory, 4, 1, 1));
+      put32(seta(memory, 0, 1, base + 1400));
+      pointer = base + 1400;
+      for (int i = 0; i < 6; i++) begin
+        put32(load_store(memory, 1, 1, 1 + i, 2, steps[i]));
+        expect_word(outputs + i, memory_half(memory, pointer));
+        write_ok((memory == 1 ? Y_BASE : X_BASE) + 16'(2 * (pointer & ~1)), memory_pair(memory, pointer & ~1));
+        pointer += steps[i];
+        if (pointer >= base + length)
+          pointer -= length;
+        else if (pointer < base)
+          pointer += length;
+      end
+      for (int i = 0; i < 6; i++)
+        put16(out_reg(1 + i));
+      outputs += 6;
+    end
+    put16(halt());
+    run_code("large modulo", outputs, code_size, 32'h1);
+  endtask
+
+  task automatic run_directed();
+    in_valid_percent = 50;
+    out_ready_percent = 50;
+    run_model_program("addressing", 100000);
+    run_model_program("loops", 100000);
+    run_model_program("alu", 100000);
+    run_model_program("illegal", 100000);
+    directed_loads();
+    directed_accumulators();
+    directed_shadow();
+    directed_bit_reverse();
+    directed_large_modulo();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Streams
+  // ------------------------------------------------------------------------------------------
+
+  // Halt and resume the core at random points while it runs. Every halt must be transparent,
+  // so the model's results still hold.
+  task automatic halts_during_run(string name, int count, logic [31:0] end_pc);
+    logic [31:0] pc;
+    bit halted;
+    for (int i = 0; i < count; i++) begin
+      core_cycles(20 + random_below(200));
+      if (irq[1:0] != 2'b00)
+        break;
+      write_ok(CTRL, HALT);
+      wait_halted(200, halted);
+      if (!halted)
+        stop_now($sformatf("%s: no halt on request", name));
+      read_pc(pc);
+      if (pc == end_pc)
+        break;
+      core_cycles(random_below(60));
+      resume_core();
+    end
+  endtask
+
+  task automatic run_streams();
+    int events_before;
+
+    // random back-pressure on both streams
+    in_valid_percent = 35;
+    out_ready_percent = 30;
+    run_model_program("streams", 100000);
+
+    // a halt while output words are moving must never repeat or lose a push
+    in_valid_percent = 80;
+    out_ready_percent = 40;
+    start_model_program("streams", events_before);
+    halts_during_run("streams with halts", 12, expected_pc);
+    wait_program_end("streams with halts", 100000);
+    check_final_state("streams with halts", events_before);
+
+    run_stream_loop();
+  endtask
+
+  // A loop that copies the input to the output, one word per two cycles, so that both FIFOs
+  // see pushes and pops in one cycle. Halts land in the middle of the traffic.
+  task automatic run_stream_loop();
+    int count = 200;
+    int depth;
+    logic [31:0] status;
+
+    code_clear();
+    put32(loop_count(count, 4));          // 0
+    put16(in_reg(1));                     // 2
+    put16(out_reg(1));                    // 3
+    put16(halt());                        // 4
+
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    for (int i = 0; i < count; i++) begin
+      in_words[i] = 32'hA500_0000 + 32'(i * 7);
+      out_expected[i] = in_words[i];
+    end
+    expect_outputs(count);
+    code_load();
+    code_start(0);
+
+    // both FIFOs fill while the output is held back
+    in_valid_percent = 100;
+    out_ready_percent = 0;
+    in_total = count;
+    core_cycles(400);
+    read_status(status);
+    depth = status[21:16];
+    $display("copy loop: %0d words in the output FIFO and %0d in the input FIFO while blocked",
+             status[21:16], status[13:8]);
+    if (depth < 8 || depth > 32)
+      error($sformatf("copy loop: output FIFO holds %0d words when blocked, expected its depth", depth));
+    if (status[13:8] != depth)
+      error($sformatf("copy loop: input FIFO holds %0d words, expected %0d", status[13:8], depth));
+    if (sample_in_ready !== 1'b0 || sample_out_valid !== 1'b1)
+      error("copy loop: sample_in_ready must be 0 and sample_out_valid 1 with both FIFOs full");
+    if (status[0])
+      error("copy loop: the core halted while stalled on a full FIFO");
+
+    in_valid_percent = 85;
+    out_ready_percent = 60;
+    halts_during_run("copy loop", 8, 5);
+    wait_irq_halt(20000, "copy loop");
+    wait_output(2000);
+    expect_pc(5, "copy loop");
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Debug: halt, step, patch and PC writes
+  // ------------------------------------------------------------------------------------------
+
+  localparam int COUNT_STEPS = 300;
+
+  // MOVI R1, 0, then COUNT_STEPS times ADDQ R1, #1, OUT R1 and HALT
+  task automatic counting_code();
+    code_clear();
+    put32(movi(1, 0));
+    for (int i = 0; i < COUNT_STEPS; i++)
+      put16(addq(1, 1));
+    put16(out_reg(1));
+    put16(halt());
+  endtask
+
+  task automatic run_counting(int halt_after, output logic [31:0] pc);
+    write_ok(PC, 0);
+    write_ok(CTRL, RUN);
+    core_cycles(halt_after);
+    halt_core("counting");
+    read_pc(pc);
+    if (pc < 3 || pc > COUNT_STEPS - 20)
+      error($sformatf("counting: halted at PC %0d, outside the run of ADDQ", pc));
+  endtask
+
+  task automatic finish_counting(logic [31:0] expected, string what);
+    streams_clear();
+    out_expected[0] = expected;
+    expect_outputs(1);
+    write_ok(IRQ_ENABLE, 32'h7);
+    resume_core();
+    wait_irq_halt(5000, what);
+    wait_output(500);
+    expect_pc(COUNT_STEPS + 4, what);
+  endtask
+
+  // While the core runs, host accesses to X and Y are at least 19 core_clk cycles apart. The
+  // answers come back on bus_clk edges, so their spacing may look one cycle shorter.
+  task automatic host_spacing();
+    logic [31:0] data;
+    longint last = 0;
+    longint closest = 1000;
+    int saved = axi_ready_percent;
+    axi_ready_percent = 100;
+    for (int i = 0; i < 6; i++) begin
+      read_ok((i % 2 == 1 ? Y_BASE : X_BASE) + 16'(4 * i), data);
+      if (i > 0 && cycle - last < closest)
+        closest = cycle - last;
+      last = cycle;
+    end
+    axi_ready_percent = saved;
+    $display("host reads while running: %0d cycles apart at the closest", closest);
+    if (closest < 18)
+      error($sformatf("host reads of X and Y answered %0d cycles apart while running", closest));
+  endtask
+
+  task automatic debug_patch_and_pc();
+    logic [31:0] pc;
+    logic [31:0] word;
+    logic [31:0] data;
+    logic [31:0] original;
+
+    counting_code();
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    original = {code[1], code[0]};
+
+    // program memory and PC are closed while the core runs
+    write_ok(IRQ_ENABLE, 32'h7);
+    write_ok(CTRL, RUN);
+    write_expect(PROG_BASE, 32'hFFFF_FFFF, SLVERR);
+    read_response(PROG_BASE + 16'd8, data, SLVERR);
+    write_expect(PC, 32'h10, SLVERR);
+    host_spacing();
+    halt_core("counting");
+    read_expect(PROG_BASE, original, "program word 0 after a refused write");
+    read_pc(pc);
+
+    // patch the instruction at PC and resume
+    word = {code[(pc & ~1) + 1], code[pc & ~1]};
+    read_expect(PROG_BASE + 16'(2 * (pc & ~1)), word, "program word at PC");
+    if (pc[0])
+      word[31:16] = addq(1, 16);
+    else
+      word[15:0] = addq(1, 16);
+    write_ok(PROG_BASE + 16'(2 * (pc & ~1)), word);
+    $display("debug: halted at PC %0d, patched it to ADDQ R1, #16", pc);
+    finish_counting(COUNT_STEPS + 15, "patch at PC");
+    code_load();
+
+    // a PC write skips 20 increments
+    run_counting(120, pc);
+    write_ok(PC, pc + 20);
+    expect_pc(pc + 20, "PC write while halted");
+    finish_counting(COUNT_STEPS - 20, "PC write");
+
+    // program reads while halted leave the fetched code intact
+    run_counting(200, pc);
+    for (int i = 0; i < 4; i++)
+      read_expect(PROG_BASE + 16'(2 * (pc & ~1)) + 16'(4 * i), {code[(pc & ~1) + 2 * i + 1], code[(pc & ~1) + 2 * i]},
+                  "program word read while halted");
+    finish_counting(COUNT_STEPS, "program read while halted");
+  endtask
+
+  // ADDQ R1; BR always back with ADDQ R2 and ADDQ R3 in its slots; an exit at 5
+  task automatic debug_step_branch();
+    logic [31:0] pc;
+
+    code_clear();
+    put16(addq(1, 1));                    // 0
+    put32(branch(0, 0, 0));               // 1
+    put16(addq(2, 1));                    // 3 slot
+    put16(addq(3, 1));                    // 4 slot
+    put16(out_reg(1));                    // 5
+    put16(out_reg(2));                    // 6
+    put16(out_reg(3));                    // 7
+    put16(halt());                        // 8
+
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    code_start(0);
+    core_cycles(100 + random_below(16));
+    halt_core("step");
+    read_pc(pc);
+    if (pc > 1)
+      error($sformatf("step: halted at PC %0d, expected 0 or 1 (no halt in a delay slot)", pc));
+
+    if (pc == 0) begin
+      step_core("step to the branch");
+      expect_pc(1, "step from the loop head");
+    end
+    step_core("step over the branch");
+    expect_pc(0, "step over a taken branch");
+    step_core("step to the branch");
+    expect_pc(1, "step from the loop head");
+    step_core("step over the branch");
+    expect_pc(0, "step over a taken branch");
+
+    // at the loop head every register has seen the same number of increments
+    expect_outputs(3);
+    out_checking = 0;
+    write_ok(PC, 5);
+    resume_core();
+    wait_irq_halt(2000, "step exit");
+    wait_output(500);
+    expect_pc(9, "step exit");
+    if (out_seen[0] != out_seen[1] || out_seen[0] != out_seen[2] || out_seen[0] == 0)
+      error($sformatf("step: R1, R2, R3 are %0d, %0d, %0d, expected equal and nonzero",
+                      out_seen[0], out_seen[1], out_seen[2]));
+    out_checking = 1;
+  endtask
+
+  // LOOP 200 over two ADDQ, halted twice inside the body: once for a program patch, once for steps
+  task automatic debug_loop();
+    logic [31:0] pc;
+    int count = 200;
+
+    code_clear();
+    put32(loop_count(count, 4));          // 0
+    put16(addq(1, 1));                    // 2
+    put16(addq(2, 1));                    // 3
+    put16(addq(3, 5));                    // 4
+    put16(out_reg(1));                    // 5
+    put16(out_reg(2));                    // 6
+    put16(out_reg(3));                    // 7
+    put16(halt());                        // 8
+
+    streams_clear();
+    out_expected[0] = count;
+    out_expected[1] = count;
+    out_expected[2] = 7;
+    expect_outputs(3);
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    code_start(0);
+
+    core_cycles(120 + random_below(16));
+    halt_core("loop");
+    read_pc(pc);
+    if (pc != 2 && pc != 3)
+      error($sformatf("loop: halted at PC %0d, expected 2 or 3", pc));
+    write_ok(PROG_BASE + 16'd4, {code[3], code[2]});
+    write_ok(PROG_BASE + 16'd8, {out_reg(1), addq(3, 7)});
+    resume_core();
+
+    core_cycles(60 + random_below(16));
+    halt_core("loop");
+    read_pc(pc);
+    for (int i = 0; i < 5; i++) begin
+      step_core("step in a loop");
+      expect_pc(pc == 2 ? 3 : 2, "step in a loop");
+      read_pc(pc);
+    end
+    resume_core();
+    wait_irq_halt(5000, "loop");
+    wait_output(500);
+    expect_pc(9, "loop");
+  endtask
+
+  // WAIT #2, two IN, their sum out
+  task automatic debug_wait();
+    logic [31:0] status;
+    logic [31:0] data;
+
+    code_clear();
+    put16(wait_for(2));                   // 0
+    put16(in_reg(1));                     // 1
+    put16(in_reg(2));                     // 2
+    put16(alu(1, 1, 2));                  // 3
+    put16(out_reg(1));                    // 4
+    put16(halt());                        // 5
+
+    streams_clear();
+    out_expected[0] = 32'h1234_5678 + 32'h0101_0101;
+    expect_outputs(1);
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    code_start(0);
+    core_cycles(40);
+    read_status(status);
+    if (status[1:0] != 2'b10)
+      error($sformatf("WAIT: STATUS 0x%08h, expected waiting", status));
+
+    // memories stay open to the host while the core waits
+    write_ok(X_BASE + 16'd400, 32'hCAFE_0001);
+    write_ok(Y_BASE + 16'd804, 32'hCAFE_0002);
+    read_expect(X_BASE + 16'd400, 32'hCAFE_0001, "X word written during WAIT");
+    read_expect(Y_BASE + 16'd804, 32'hCAFE_0002, "Y word written during WAIT");
+    write_expect(PC, 32'h3, SLVERR);
+    read_response(PROG_BASE, data, SLVERR);
+
+    // a halt request ends the wait with PC at the WAIT, and resuming waits again
+    halt_core("WAIT");
+    expect_pc(0, "halt during WAIT");
+    read_status(status);
+    if (status[1])
+      error("WAIT: still waiting after the halt");
+    resume_core();
+    core_cycles(30);
+    read_status(status);
+    if (status[1:0] != 2'b10)
+      error($sformatf("WAIT: STATUS 0x%08h after resume, expected waiting", status));
+
+    in_words[0] = 32'h1234_5678;
+    in_words[1] = 32'h0101_0101;
+    in_total = 2;
+    wait_irq_halt(2000, "WAIT");
+    wait_output(500);
+    expect_pc(6, "WAIT");
+  endtask
+
+  task automatic run_debug();
+    in_valid_percent = 100;
+    out_ready_percent = 80;
+    debug_patch_and_pc();
+    debug_step_branch();
+    debug_loop();
+    debug_wait();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Registers and the memory map
+  // ------------------------------------------------------------------------------------------
+
+  // A write and a read that wait at the same edge: the write is served first.
+  task automatic write_and_read_together(logic [15:0] address, logic [31:0] data, output logic [31:0] read_data);
+    bit write_done = 0;
+    bit read_done = 0;
+    bit write_first = 0;
+    bit aw_fire;
+    bit w_fire;
+    bit ar_fire;
+    int waited = 0;
+
+    bus_align();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = address;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    s_axi_arvalid = 1;
+    s_axi_bready = 1;
+    s_axi_rready = 1;
+    while (!(write_done && read_done)) begin
+      aw_fire = s_axi_awvalid && s_axi_awready;
+      w_fire = s_axi_wvalid && s_axi_wready;
+      ar_fire = s_axi_arvalid && s_axi_arready;
+      if (s_axi_bvalid && !read_done)
+        write_first = 1;
+      if (s_axi_bvalid && s_axi_bresp != OKAY)
+        error("write beside a read was not answered OKAY");
+      if (s_axi_rvalid) begin
+        read_data = s_axi_rdata;
+        read_done = 1;
+      end
+      write_done |= s_axi_bvalid;
+      bus_step();
+      if (aw_fire)
+        s_axi_awvalid = 0;
+      if (w_fire)
+        s_axi_wvalid = 0;
+      if (ar_fire)
+        s_axi_arvalid = 0;
+      if (++waited > AXI_PATIENCE)
+        stop_now("a write and a read at one edge were not both answered");
+    end
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    if (!write_first)
+      error("a read waiting beside a write was served first");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0] response;
+    logic [15:0] unmapped [0:5];
+
+    // identity and read-only registers
+    read_expect(CTRL, 0, "CTRL");
+    read_status(status);
+    if (status[0] !== 1'b1)
+      error("STATUS.halted is not set out of reset");
+    expect_pc(0, "out of reset");
+    write_ok(ID, 32'h0);
+    read_expect(ID, ID_VALUE, "ID after a write");
+    write_ok(STATUS, 32'h0);
+    read_expect(STATUS, status, "STATUS after a write");
+
+    // PC holds 11 bits
+    write_ok(PC, 32'h123);
+    expect_pc(32'h123, "PC write");
+    write_ok(PC, 32'hFFFF_F7FF);
+    expect_pc(32'h7FF, "PC write of all ones");
+
+    // register writes ignore WSTRB
+    axi_write(IRQ_ENABLE, 32'h5, 4'h0, response);
+    if (response != OKAY)
+      error("IRQ_ENABLE write with no strobe refused");
+    read_expect(IRQ_ENABLE, 32'h5, "IRQ_ENABLE written with no strobe");
+    write_ok(IRQ_ENABLE, 32'h0);
+
+    // memory writes apply WSTRB, and address bits 1:0 are ignored
+    write_ok(X_BASE + 16'd28, 32'hFFFF_FFFF);
+    axi_write(X_BASE + 16'd28, 32'h1234_5678, 4'b0101, response);
+    read_expect(X_BASE + 16'd31, 32'hFF34_FF78, "X word with strobes 0101");
+    write_ok(Y_BASE + 16'd4092, 32'h0000_0000);
+    axi_write(Y_BASE + 16'd4094, 32'h1234_5678, 4'b1010, response);
+    read_expect(Y_BASE + 16'd4092, 32'h1200_5600, "Y word with strobes 1010");
+    write_ok(PROG_BASE + 16'd4092, 32'hAAAA_AAAA);
+    axi_write(PROG_BASE + 16'd4093, 32'h5555_5555, 4'b0011, response);
+    read_expect(PROG_BASE + 16'd4092, 32'hAAAA_5555, "program word with strobes 0011");
+
+    // unmapped addresses
+    unmapped[0] = 16'h0018;
+    unmapped[1] = 16'h0FFC;
+    unmapped[2] = 16'h0800;
+    unmapped[3] = 16'h4000;
+    unmapped[4] = 16'h8004;
+    unmapped[5] = 16'hFFFC;
+    foreach (unmapped[i]) begin
+      read_response(unmapped[i], data, DECERR);
+      write_expect(unmapped[i], 32'h1, DECERR);
+    end
+
+    // a write and a read of one word at the same edge
+    write_ok(X_BASE + 16'd40, 32'h0);
+    write_and_read_together(X_BASE + 16'd40, 32'h600D_F00D, data);
+    expect_equal("read beside a write", data, 32'h600D_F00D);
+
+    // doorbell and halt interrupts, masked and then enabled
+    code_clear();
+    put16(swi());
+    put16(halt());
+    code_load();
+    write_ok(IRQ_STATUS, 32'h7);
+    write_ok(PC, 0);
+    write_ok(CTRL, RUN);
+    begin
+      bit halted;
+      wait_halted(100, halted);
+      if (!halted)
+        error("SWI program did not halt");
+    end
+    core_cycles(4);
+    if (irq !== 3'b000)
+      error($sformatf("irq is %b with IRQ_ENABLE clear", irq));
+    read_expect(IRQ_STATUS, 32'h5, "IRQ_STATUS after SWI and HALT");
+    write_ok(IRQ_ENABLE, 32'h4);
+    core_cycles(4);
+    if (irq !== 3'b100)
+      error($sformatf("irq is %b with only the doorbell enabled, expected 100", irq));
+    write_ok(IRQ_ENABLE, 32'h7);
+    core_cycles(4);
+    if (irq !== 3'b101)
+      error($sformatf("irq is %b, expected 101", irq));
+    write_ok(IRQ_STATUS, 32'h4);
+    read_expect(IRQ_STATUS, 32'h1, "IRQ_STATUS after clearing the doorbell");
+    core_cycles(4);
+    if (irq !== 3'b001)
+      error($sformatf("irq is %b after clearing the doorbell, expected 001", irq));
+    write_ok(IRQ_STATUS, 32'h1);
+    read_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+    core_cycles(4);
+    if (irq !== 3'b000)
+      error($sformatf("irq is %b after clearing, expected 000", irq));
+    expect_pc(2, "SWI program");
+
+    // RUN while running and STEP while running change nothing
+    code_clear();
+    put16(wait_for(1));
+    put16(halt());
+    code_load();
+    write_ok(PC, 0);
+    write_ok(CTRL, RUN);
+    write_ok(CTRL, RUN);
+    write_ok(CTRL, STEP);
+    read_status(status);
+    if (status[1:0] != 2'b10)
+      error($sformatf("STATUS 0x%08h after RUN and STEP while waiting, expected waiting", status));
+    halt_core("registers");
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------------------------------
+
+  // Edges of each clock since a reset pin last changed. At the k-th edge after the change
+  // (the first that samples the new level is edge 1) a counter holds k - 1.
+  int core_low_edges = 0;
+  int core_high_edges = 1000;
+  int core_low_length = 0;
+  int bus_core_low_edges = 0;
+  int bus_core_high_edges = 1000;
+  int bus_core_low_length = 0;
+  int bus_low_edges = 0;
+  int bus_high_edges = 1000;
+  int bus_low_length = 0;
+  int axi_open = 0;
+  bit axi_waiting = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_edges <= core_low_edges + 1;
+      core_low_length <= core_low_edges + 1;
+      core_high_edges <= 0;
+    end else begin
+      core_low_edges <= 0;
+      if (core_high_edges < 1000)
+        core_high_edges <= core_high_edges + 1;
+    end
+  end
+
+  always @(posedge bus_clk) begin
+    if (!core_rst_n) begin
+      bus_core_low_edges <= bus_core_low_edges + 1;
+      bus_core_low_length <= bus_core_low_edges + 1;
+      bus_core_high_edges <= 0;
+    end else begin
+      bus_core_low_edges <= 0;
+      if (bus_core_high_edges < 1000)
+        bus_core_high_edges <= bus_core_high_edges + 1;
+    end
+    if (!bus_rst_n) begin
+      bus_low_edges <= bus_low_edges + 1;
+      bus_low_length <= bus_low_edges + 1;
+      bus_high_edges <= 0;
+    end else begin
+      bus_low_edges <= 0;
+      if (bus_high_edges < 1000)
+        bus_high_edges <= bus_high_edges + 1;
+    end
+    if (!bus_rst_n)
+      axi_open <= 0;
+    else
+      axi_open <= axi_open + int'(s_axi_awvalid && s_axi_awready) + int'(s_axi_arvalid && s_axi_arready)
+                  - int'(s_axi_bvalid && s_axi_bready) - int'(s_axi_rvalid && s_axi_rready);
+    axi_waiting <= s_axi_arvalid || s_axi_awvalid && s_axi_wvalid;
+  end
+
+  // Core side: the core reset asserts at core_clk edge 8 after the pin falls and releases at
+  // edge 2 after it rises, and sample_in_ready rises at edge 3 over the empty FIFO.
+  bit core_held;
+  assign core_held = !core_rst_n && core_low_edges >= 8 ||
+                     core_rst_n && core_low_length >= 8 && core_high_edges <= 2;
+
+  always @(posedge core_clk) begin
+    if (core_held && (sample_in_ready !== 1'b0 || sample_out_valid !== 1'b0))
+      error("sample_in_ready or sample_out_valid is set while the core is in reset");
+    if (core_held && (irq !== 3'b000 || event_out !== 1'b0))
+      error("irq or event_out is set while the core is in reset");
+    if (core_rst_n && core_low_length >= 8 && core_high_edges == 3 && sample_in_ready !== 1'b1)
+      error("sample_in_ready did not rise at core_clk edge 3 after the core reset");
+  end
+
+  // Bus side: either reset closes the AXI port at bus_clk edge 2 (so no ready is sampled from
+  // edge 4 on), a bus reset also clears every output there, and after a release a transfer
+  // that is already waiting is seen at edge 3 and accepted at edge 4.
+  bit port_closed;
+  bit port_opening;
+  bit slave_held;
+  assign port_closed = !core_rst_n && bus_core_low_edges >= 3 || !bus_rst_n && bus_low_edges >= 3;
+  assign port_opening = core_rst_n && bus_core_low_length >= 2 && bus_core_high_edges <= 3 ||
+                        bus_rst_n && bus_low_length >= 2 && bus_high_edges <= 3;
+  assign slave_held = !bus_rst_n && bus_low_edges >= 2 || bus_rst_n && bus_low_length >= 2 && bus_high_edges <= 2;
+
+  always @(posedge bus_clk) begin
+    if ((port_closed || port_opening && (bus_core_high_edges <= 2 || bus_high_edges <= 2)) &&
+        (s_axi_awready || s_axi_wready || s_axi_arready))
+      error("the AXI port raised a ready while it was closed by a reset");
+    if (slave_held && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid ||
+                       s_axi_bresp != 0 || s_axi_rresp != 0 || s_axi_rdata != 0))
+      error("an AXI output is set while the bus reset is asserted");
+    if (core_rst_n && bus_rst_n && port_opening && (bus_core_high_edges == 3 || bus_high_edges == 3) &&
+        !(bus_core_high_edges < 3 || bus_high_edges < 3) && axi_waiting && axi_open == 0 &&
+        !(s_axi_awready || s_axi_arready))
+      error("a transfer waiting at a reset release was not accepted at bus_clk edge 4");
+  end
+
+  // One reset pulse at a core_clk falling edge, released at a bus tick
+  task automatic pulse_reset(bit core, bit bus, int length);
+    if (core)
+      core_rst_n = 0;
+    if (bus)
+      bus_rst_n = 0;
+    core_cycles(length);
+    bus_align();
+    core_rst_n = 1;
+    bus_rst_n = 1;
+  endtask
+
+  // The state that a core reset leaves, seen from the ports
+  task automatic check_core_reset_state(string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[21:16] != 0 || status[13:8] != 0)
+      error($sformatf("%s: STATUS 0x%08h, expected halted and both FIFOs empty", what, status));
+    expect_pc(0, what);
+    read_expect(IRQ_STATUS, 0, {what, ": IRQ_STATUS"});
+    if (irq !== 3'b000 || sample_out_valid !== 1'b0)
+      error($sformatf("%s: irq or sample_out_valid set after reset", what));
+    check_known(what);
+  endtask
+
+  // An access in the first cycle after the reset ends, and after a core reset a stream word
+  // too. A bus reset leaves the streams alone, and the halted core would let the words pile up.
+  task automatic access_after_reset(bit core, string what);
+    logic [31:0] status;
+    if (core) begin
+      in_words[0] = 32'h0000_7777;
+      in_sent = 0;
+      in_total = 1;
+    end
+    read_expect(ID, ID_VALUE, {what, ": ID read in the first cycle after reset"});
+    core_cycles(10);
+    if (core) begin
+      read_status(status);
+      if (status[13:8] != 1 || in_sent != 1)
+        error($sformatf("%s: input FIFO holds %0d words after one word was offered", what, status[13:8]));
+    end
+  endtask
+
+  // A transfer to X is started, and the reset pin falls offset core_clk cycles later.
+  task automatic reset_during_transfer(bit core, bit bus, int offset, bit write, int index);
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit dropped;
+
+    value = 32'h5A00_0000 + 32'(offset << 8) + 32'(index);
+    read_ok(X_BASE + 16'(4 * index), old_word);
+    streams_clear();
+    fork
+      begin
+        if (write)
+          axi_write(X_BASE + 16'(4 * index), value, 4'hF, response);
+        else
+          axi_read(X_BASE + 16'(4 * index), data, response);
+        dropped = axi_dropped;
+      end
+      begin
+        core_cycles(offset);
+        pulse_reset(core, bus, RESET_MIN_CYCLES);
+      end
+    join
+    if (!core_rst_n || !bus_rst_n)
+      stop_now("reset still asserted after the transfer");
+
+    access_after_reset(core, $sformatf("reset at offset %0d", offset));
+    read_ok(X_BASE + 16'(4 * index), new_word);
+    if (dropped) begin
+      if (!bus)
+        error($sformatf("offset %0d: a transfer was dropped by a core reset alone", offset));
+    end else if (response == OKAY) begin
+      if (write && new_word !== value)
+        error($sformatf("offset %0d: write answered OKAY but X word %0d is 0x%08h", offset, index, new_word));
+      if (!write && data !== old_word)
+        error($sformatf("offset %0d: read answered OKAY with 0x%08h, expected 0x%08h", offset, data, old_word));
+    end else if (response == SLVERR) begin
+      if (!core)
+        error($sformatf("offset %0d: SLVERR after a bus reset alone", offset));
+      if (!write && data !== 0)
+        error($sformatf("offset %0d: read answered SLVERR with data 0x%08h, expected 0", offset, data));
+    end else begin
+      error($sformatf("offset %0d: transfer answered %0d", offset, response));
+    end
+    if (write && new_word !== value && new_word !== old_word)
+      error($sformatf("offset %0d: X word %0d is 0x%08h, neither old nor new", offset, index, new_word));
+    if (!write && new_word !== old_word)
+      error($sformatf("offset %0d: X word %0d changed by a read", offset, index));
+  endtask
+
+  task automatic reset_offsets(bit core, bit bus, string what);
+    int span;
+    longint start = cycle;
+    logic [1:0] response;
+
+    // length of one write, in core_clk cycles
+    axi_write(X_BASE, 32'h0, 4'hF, response);
+    span = int'(cycle - start) + 4;
+    $display("%s: reset at each of %0d offsets into a write and a read", what, span);
+    for (int offset = 0; offset < span; offset++) begin
+      reset_during_transfer(core, bus, offset, 1, 8 + offset);
+      reset_during_transfer(core, bus, offset, 0, 8 + offset);
+    end
+  endtask
+
+  // A running model program under host reads is reset in mid-traffic; the core then starts
+  // from the reset state and the program runs again from there.
+  task automatic reset_mid_traffic(bit core, bit bus, string what);
+    int events_before;
+    logic [31:0] data;
+    logic [1:0] response;
+    in_valid_percent = 70;
+    out_ready_percent = 70;
+    start_model_program("fir64", events_before);
+    core_cycles(300 + random_below(200));
+    fork
+      axi_read(Y_BASE + 16'd64, data, response);
+      begin
+        core_cycles(3);
+        streams_stop();
+        pulse_reset(core, bus, RESET_MIN_CYCLES);
+      end
+    join
+    core_cycles(8);
+    check_core_reset_state(what);
+    run_model_program("fir64", 200000, 0);
+  endtask
+
+  task automatic run_reset_core();
+    reset_mid_traffic(1, 0, "core reset in mid-traffic");
+    reset_offsets(1, 0, "core reset");
+  endtask
+
+  task automatic run_reset_both();
+    reset_mid_traffic(1, 1, "both resets in mid-traffic");
+    reset_offsets(1, 1, "both resets");
+  endtask
+
+  // A bus reset alone leaves the core running: the program's results must still match the
+  // model after bus resets in every cycle of a transfer.
+  task automatic run_reset_bus();
+    int events_before;
+    int outputs_before;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    in_valid_percent = 90;
+    out_ready_percent = 100;
+    start_model_program("fir64", events_before);
+    core_cycles(200);
+
+    outputs_before = out_received;
+    pulse_reset(0, 1, 120);
+    if (out_received == outputs_before)
+      error("bus reset: no output word moved while the bus was in reset");
+    read_expect(Y_BASE, vector_y[0], "Y word 0 in the first cycle after a bus reset");
+
+    for (int offset = 0; offset < 24; offset++) begin
+      fork
+        axi_read(Y_BASE + 16'(4 * offset), data, response);
+        begin
+          core_cycles(offset);
+          pulse_reset(0, 1, RESET_MIN_CYCLES);
+        end
+      join
+      if (!axi_dropped && (response != OKAY || data !== vector_y[offset]))
+        error($sformatf("bus reset at offset %0d: read answered %0d with 0x%08h", offset, response, data));
+      read_expect(Y_BASE + 16'(4 * offset), vector_y[offset], "Y word in the first cycle after a bus reset");
+    end
+    wait_program_end("fir64 under bus resets", 200000);
+    check_final_state("fir64 under bus resets", events_before);
+    reset_offsets(0, 1, "bus reset");
+  endtask
