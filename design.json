@@ -62,7 +62,7 @@
     "data": [
       "tests/cases/gen"
     ],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=branches",

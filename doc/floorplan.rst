@@ -36,17 +36,17 @@ For the current RTL the figures are:
 ==========================================  ==============
 Figure                                      Value
 ==========================================  ==============
-cell area with scan flops, ties             403,758 um2
+cell area with scan flops, ties             414,879 um2
 allowance :math:`k`                         1.10
 macro area (6 x 79,720 um2)                 478,319 um2
-core                                        1504.32 x 1160.46 um
-core area                                   1.746 mm2
-die (core plus 10.08 um and 11.34 um)       1524.48 x 1183.14 um
-cell area at placement                      454,776 um2
+core                                        1514.40 x 1168.02 um
+core area                                   1.769 mm2
+die (core plus 10.08 um and 11.34 um)       1534.56 x 1190.70 um
+cell area at placement                      465,441 um2
 utilization at placement                    53.4%
 ==========================================  ==============
 
-Placement repair added 12.6% to the cell area, against the 10% allowed, which
+Placement repair added 12.2% to the cell area, against the 10% allowed, which
 leaves the utilization within the check's tolerance of 3 points. The outline is
 fixed at RTL freeze, and the allowance then only records how it was derived.
 
@@ -66,7 +66,7 @@ south    X1, P1, Y1       MX           lower edge on the core's lower edge
 =======  ===============  ===========  ========================================
 
 X stands on the west core edge and Y on the east one, and P is centred to the
-nearest site. With the current outline that leaves two gaps of 127 um in each
+nearest site. With the current outline that leaves two gaps of 132 um in each
 row. Rows are cut back 20 um from every macro (the halo), so no cell sits closer.
 The mouth of each gap, from the halo line in front of the pins to 40 um into the
 gap, carries a soft placement blockage. Global placement leaves it empty, so the
@@ -80,8 +80,8 @@ Pins
 Group                              Edge    Stretch               Layer   Pitch
 =================================  ======  ====================  ======  ============
 ``sample_in_*``, ``sample_out_*``  west    centred on the core   Metal3  4.2 um
-``s_axi_*``                        south   P1 to Y1 gap          Metal2  about 1.1 um
-clocks, resets, ``scan_*``,        south   X1 to P1 gap          Metal2  about 4.9 um
+``s_axi_*``                        south   P1 to Y1 gap          Metal2  about 1.2 um
+clocks, resets, ``scan_*``,        south   X1 to P1 gap          Metal2  about 5.1 um
 ``test_mode``, ``irq``,
 ``event_out``
 =================================  ======  ====================  ======  ============
@@ -124,7 +124,7 @@ south edge. A chain never ends on a synchronizer's first stage.
 Chain   Clock     Flops
 ======  ========  =============
 0       bus_clk   96
-1 to 7  core_clk  457 or 458
+1 to 7  core_clk  472 or 473
 ======  ========  =============
 
 The bus side holds fewer flops than planned, so chain 0 is a fifth as long as

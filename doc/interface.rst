@@ -78,8 +78,13 @@ answers SLVERR and changes nothing.
 
 A ``CTRL`` write with ``HALT`` requests a halt, with ``STEP`` (and no
 ``HALT``) steps one instruction if halted, and with ``RUN`` only resumes if
-halted. ``irq[i]`` is ``IRQ_STATUS[i] & IRQ_ENABLE[i]``, registered on
-``core_clk``. ``IRQ_STATUS`` bit 0 sets each time the core goes from running to
+halted. A write with both ``RUN`` and ``STEP`` steps. ``STATUS`` bit 1 is set
+while a ``WAIT`` below its level holds the decode stage, and bit 2 sets on an
+illegal instruction and stays set until a core reset. A ``PC`` read while the
+core runs returns the address of the next instruction to issue.
+``irq[i]`` is ``IRQ_STATUS[i] & IRQ_ENABLE[i]``, registered on
+``core_clk``. When the core sets an ``IRQ_STATUS`` bit in the cycle in which a
+write clears it, the bit stays set. ``IRQ_STATUS`` bit 0 sets each time the core goes from running to
 halted, whether by ``HALT``, an illegal instruction, a host halt or the end of
 a step. Bit 1 sets on an illegal instruction and bit 2 on ``SWI``. A reset
 clears all three, and the core leaving reset halted sets none.

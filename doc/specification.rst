@@ -337,20 +337,26 @@ the four halfwords from ``2w``. The prefetch buffer holds eight halfwords in
 order of execution, and the two fetch word registers hold the last pair read.
 The aligner takes the next instruction from the buffer followed by the fetch
 words, and the remainder moves into the buffer. A sequential fetch is started
-only when the buffer, the fetch words and the fetch in flight together hold
-no more than four halfwords, which sustains one 32-bit instruction per cycle.
+only when the buffer, the fetch words and the fetch in flight, less what the
+aligner takes in the same cycle, hold no more than four halfwords. Counting
+what the aligner takes keeps one 32-bit instruction per cycle flowing also
+when a 16-bit instruction has left the stream at an odd halfword, and the
+buffer still never holds more than eight.
 
 A redirect (taken branch, loop top, ``LOOP``, refetch) sends the new address
 straight to the program macros in the same cycle. A target at an odd
 halfword discards the first halfword of the pair.
 
-The loop unit in F1 watches each fetch: when the active loop's end falls in
-the halfwords of the pair (after the start offset, up to and including the
-pair's end), and the fetch-side count is above 1, the halfwords from the end
-on are dropped, the count drops by one and the next fetch is at the top. The
-loop stack also has an issue-side copy, which advances when the last
-instruction of a body issues. At every redirect the fetch-side stack is reloaded
-from the issue-side one, so no iteration is counted twice.
+The loop unit checks each pair while it is read (F2), so the next fetch in F1
+can already go to the top: when the active loop's end falls in the halfwords
+of the pair (after the start offset, up to and including the pair's end), and
+the fetch-side count is above 1, the halfwords from the end on are dropped,
+the count drops by one and the next fetch is at the top. When the count is 1
+or less the entry is popped instead, and an outer loop that ends in the same
+pair is checked in the same way. The loop stack also has an issue-side copy,
+which advances when the last instruction of a body issues. At every redirect
+the fetch-side stack is reloaded from the issue-side one, so no iteration is
+counted twice.
 
 Latencies and interlocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -388,16 +394,27 @@ cycle at its end.
 
 A MAC registers its product at the end of E1 and adds it into its accumulator
 in E2, which feeds the next MAC's E2 directly, so dependent MACs never stall.
+``ADDA``, ``SUBA`` and ``ADDRA`` add into their ``An`` in E2 the same way, so
+only their ``Am`` counts as an accumulator op source in the table above.
 
 Halt, step and reset
 ~~~~~~~~~~~~~~~~~~~~
 
-A halt request (host or ``HALT``) takes effect at an instruction boundary with
-no delay slot and no redirect pending: issue stops, E1 and E2 drain, and
-``STATUS.halted`` sets with ``PC`` at the next instruction. A halt request
-during ``WAIT`` ends the wait and halts with ``PC`` at the ``WAIT``, so resume
-executes it again. A step issues one instruction and halts again, and a step
-over a taken branch issues the branch and both delay slots.
+A halt request (host or ``HALT``) takes effect at an instruction boundary
+outside the delay slots of a branch: issue stops, E1 and E2 drain, and
+``STATUS.halted`` sets with ``PC`` at the next instruction. After a ``LOOP``,
+a loop end or the second slot of a taken branch, ``PC`` already holds the
+redirected address, so a halt there needs no wait for the target. A halt
+request during ``WAIT`` ends the wait and halts with ``PC`` at the ``WAIT``,
+so resume executes it again. An ``IN``, ``INX``, ``OUT`` or ``OUTR`` that
+waits on its FIFO outside a delay slot is treated the same way. A step issues
+one instruction and halts again, and a step over a taken branch issues the
+branch and both delay slots.
+
+Every halt also invalidates the instruction register, the prefetch buffer and
+the fetch words, so a resume or a step fetches afresh from ``PC``. The first
+instruction then issues four cycles after the ``RUN`` or ``STEP`` write reaches
+the core.
 
 A ``PC`` write and any host access to program memory (read or write) are
 allowed only while halted. They invalidate the instruction register, the
@@ -451,15 +468,22 @@ between them are timed as ordinary single-cycle paths.
 ==============  ===========================================  ======================================
 Branch          Sinks                                        Enabled when
 ==============  ===========================================  ======================================
-pipeline gate   prefetch buffer, decode, register file,      core running, or E1/E2 not drained,
-                MAC, ALU, address units, loop stacks         or an invalidation in progress
-memory gate     six macro clocks, per-bank read registers,   core running, or a host request or
-                fetch address                                invalidation pending
+pipeline gate   fetch address, prefetch buffer, decode,      core running and not asleep in a
+                register file, MAC, ALU, address units,      ``WAIT``, or E1/E2 not drained, or
+                loop stacks                                  a ``PC`` write or program access
+memory gate     six macro clocks, per-bank read registers,   pipeline gate open, or a host access
+                fetch words                                  to a memory in its slot or capture
 always on       FIFO entries (each behind its own gate),     always
                 FIFO pointers, wake logic, clock-gate
                 enables, reset synchronizers, core side of
                 the host handshake, control and status
 ==============  ===========================================  ======================================
+
+Both enables come from flops on the always-on branch, so each is decided one
+cycle ahead. The core falls asleep when a ``WAIT`` below its level holds D,
+E1 and E2 are empty and fetch has stopped with a full buffer. It wakes in the
+cycle after the input FIFO reaches the level or a halt is requested, so a
+``WAIT`` that slept issues one cycle later than one that did not.
 
 ``bus_clk`` has a root gate in front of the AXI slave, opened by any AXI
 valid, an open transaction or a busy handshake, and an always-on branch for

@@ -126,8 +126,6 @@ module izar_control #(
 );
 
   // run state on the ungated clock
-  logic e1_valid;
-  logic e2_valid;
   logic active;
   logic step_mode;
   logic stepped;
@@ -140,7 +138,9 @@ module izar_control #(
   logic        branch_taken;
   logic [10:0] branch_destination;
 
-  // E1 fields used by the interlocks
+  // E1 and E2 fields used by the interlocks
+  logic        e1_valid;
+  logic        e2_valid;
   logic        e1_write0_enable;
   logic [3:0]  e1_write0_register;
   logic        e1_write0_from_x;

@@ -1,7 +1,8 @@
 // Instruction decoder for the D stage. It turns the instruction register into
-// the register-port addresses, the operation codes of E1 and E2, the memory
-// accesses of both address units and the control-flow fields. Undefined
-// operation codes raise illegal, and unused field bits are ignored.
+// the operation codes of E1 and E2, the write-back registers and the
+// control-flow fields, next to the register ports and memory fields that the
+// aligner has predecoded. Undefined operation codes raise illegal, and unused
+// field bits are ignored.
 module izar_decode (
   input  logic [31:0] instruction,
   input  logic        x_access,

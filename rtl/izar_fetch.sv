@@ -266,7 +266,7 @@ module izar_fetch (
 
   assign first_length     = stream[0][15] ? 2'd2 : 2'd1;
   assign second_length    = (stream[0][15] ? stream[2][15] : stream[1][15]) ? 2'd2 : 2'd1;
-  assign first_ready      = total >= 4'(first_length);
+  assign first_ready      = (total >= 4'd2) || ((total == 4'd1) && !stream[0][15]);
   assign slots_ready      = total >= (4'(first_length) + 4'(second_length));
   assign load_instruction = !instruction_valid || take;
   assign consumed         = (load_instruction && first_ready) ? first_length : 2'd0;

@@ -34,9 +34,11 @@ module izar_loop_stack (
 
   always_comb begin
     depth_next = depth;
-    top_next   = top_entry;
-    end_next   = end_entry;
-    count_next = count_entry;
+    for (int entry = 0; entry < 2; entry++) begin
+      top_next[entry]   = top_entry[entry];
+      end_next[entry]   = end_entry[entry];
+      count_next[entry] = count_entry[entry];
+    end
 
     if (push) begin
       depth_next           = depth + 2'd1;
@@ -61,10 +63,12 @@ module izar_loop_stack (
         count_entry[entry] <= 11'd0;
       end
     end else if (push || body_end) begin
-      depth       <= depth_next;
-      top_entry   <= top_next;
-      end_entry   <= end_next;
-      count_entry <= count_next;
+      depth <= depth_next;
+      for (int entry = 0; entry < 2; entry++) begin
+        top_entry[entry]   <= top_next[entry];
+        end_entry[entry]   <= end_next[entry];
+        count_entry[entry] <= count_next[entry];
+      end
     end
   end
 

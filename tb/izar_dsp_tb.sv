@@ -23,10 +23,12 @@ module izar_dsp_tb;
   localparam logic [1:0] SLVERR = 2'd2;
   localparam logic [1:0] DECERR = 2'd3;
 
-  // Reset timing of the specification, in core_clk edges
-  localparam int RESET_MIN_CYCLES  = 16;
-  localparam int CORE_RESET_ASSERT = 8;
+  // Reset timing of the specification: the edge of each clock, counted from the first that
+  // samples the pin's new level, at which an internal reset changes
+  localparam int RESET_MIN_CYCLES   = 16;
+  localparam int CORE_RESET_ASSERT  = 8;
   localparam int CORE_RESET_RELEASE = 2;
+  localparam int BUS_RESET_EDGE     = 2;
 
   localparam int FIR_BLOCK      = 8;
   localparam int AXI_PATIENCE   = 4000;
@@ -524,6 +526,7 @@ module izar_dsp_tb;
   task automatic step_core(string what);
     bit halted;
     write_ok(CTRL, STEP);
+    core_cycles(10);
     wait_halted(200, halted);
     if (!halted)
       stop_now($sformatf("%s: no halt after a step", what));
@@ -674,6 +677,8 @@ module izar_dsp_tb;
     read_status(status);
     if (status[21:16] != 0)
       error($sformatf("%s: %0d words left in the output FIFO", name, status[21:16]));
+    if (status[2] !== expected_irq[1])
+      error($sformatf("%s: STATUS error seen is %b, expected %b", name, status[2], expected_irq[1]));
     if (out_received != out_total)
       error($sformatf("%s: %0d output words, expected %0d", name, out_received, out_total));
     compare_memory(name, X_BASE, "X", 0);

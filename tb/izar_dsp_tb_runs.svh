@@ -379,7 +379,9 @@
     `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put32(outr(0, 0)), 1)
     `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put32(outr(1, 0)), 0)
     `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put16(accumulate(1, 1, 0, 0)), 1)
-    `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put16(accumulate(1, 0, 1, 0)), 1)
+    `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put16(accumulate(1, 0, 1, 0)), 0)
+    `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put16(accumulate(6, 0, 0, 1)), 0)
+    `INTERLOCK_CASE(put32(mac_single(1, 1, 1, 0, 2, 0)), put16(accumulate(2, 2, 1, 0)), 1)
     `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put32(mac_single(1, 0, 3, 0, 4, 0)), 0)
     `INTERLOCK_CASE(put32(mac_dual(1, 0, 2, 1, 1, 2)), put32(mac_dual(1, 0, 1, 1, 3, 4)), 0)
     `INTERLOCK_CASE(put32(mac_single(1, 0, 1, 0, 2, 0)), put32(shift_accumulator(0, 1)), 1)
@@ -671,10 +673,16 @@
       accumulators[a] = sext40(registers[a + 1]);
     end
 
-    for (int i = 0; i < 120; i++) begin
-      if (i % 30 == 29) begin
+    for (int i = 0; i < 200; i++) begin
+      if (i % 8 == 7) begin
         rs = 1 + random_below(6);
-        registers[rs] = {16'(random_below(65536)), 16'(random_below(65536))};
+        case (random_below(8))
+          0: registers[rs] = 32'hFFFF_FFFF;
+          1: registers[rs] = 32'h8000_0000;
+          2: registers[rs] = 32'h7FFF_7FFF;
+          3: registers[rs] = 32'h0001_FFFF;
+          default: registers[rs] = {16'(random_below(65536)), 16'(random_below(65536))};
+        endcase
         put32(movi(rs, registers[rs][15:0]));
         put32(movhi(rs, registers[rs][31:16]));
       end
@@ -703,7 +711,7 @@
           endcase
         end
         8: begin
-          shift = int'(random_below(25)) - 12;
+          shift = int'(random_below(41)) - 20;
           put32(shift_accumulator(an, shift));
           result = shift >= 0 ? accumulators[an] <<< shift : accumulators[an] >>> -shift;
         end
@@ -1190,6 +1198,40 @@
     expect_pc(9, "loop");
   endtask
 
+  // Step up to a SETA, let it sit at PC while halted, then skip it with a PC write. An
+  // instruction that waits at PC while halted must not take effect.
+  task automatic debug_skipped_seta();
+    code_clear();
+    put32(movi(1, 9));                    // 0
+    put16(nop());                         // 2
+    put32(seta(1, 0, 0, 16'h124));        // 3
+    put32(seta(0, 0, 0, 16'h124));        // 5
+    put32(load_store(1, 2, 0, 1, 0, 0));  // 7 ST32 R1, Y[I0]
+    put32(load_store(0, 2, 0, 1, 0, 0));  // 9 ST32 R1, X[I0]
+    put16(halt());                        // 11
+
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    write_ok(X_BASE, 32'h0);
+    write_ok(Y_BASE, 32'h0);
+    write_ok(X_BASE + 16'h0248, 32'h0);
+    write_ok(Y_BASE + 16'h0248, 32'h0);
+    step_core("step to the SETA");
+    step_core("step to the SETA");
+    expect_pc(3, "step to the SETA");
+    core_cycles(20);
+    write_ok(PC, 7);
+    write_ok(IRQ_ENABLE, 32'h7);
+    resume_core();
+    wait_irq_halt(2000, "skipped SETA");
+    expect_pc(12, "skipped SETA");
+    read_expect(Y_BASE, 32'h9, "ST32 through Y.I0 after a skipped SETA");
+    read_expect(X_BASE, 32'h9, "ST32 through X.I0 after a skipped SETA");
+    read_expect(Y_BASE + 16'h0248, 32'h0, "Y word that a skipped SETA points at");
+    read_expect(X_BASE + 16'h0248, 32'h0, "X word that a skipped SETA points at");
+  endtask
+
   // WAIT #2, two IN, their sum out
   task automatic debug_wait();
     logic [31:0] status;
@@ -1248,6 +1290,7 @@
     debug_patch_and_pc();
     debug_step_branch();
     debug_loop();
+    debug_skipped_seta();
     debug_wait();
   endtask
 
@@ -1400,6 +1443,23 @@
       error($sformatf("irq is %b after clearing, expected 000", irq));
     expect_pc(2, "SWI program");
 
+    // RUN and STEP together step
+    code_clear();
+    put16(nop());
+    put16(nop());
+    put16(halt());
+    code_load();
+    write_ok(PC, 0);
+    write_ok(CTRL, RUN | STEP);
+    core_cycles(10);
+    begin
+      bit halted;
+      wait_halted(100, halted);
+      if (!halted)
+        error("RUN with STEP did not stop after one instruction");
+    end
+    expect_pc(1, "RUN with STEP");
+
     // RUN while running and STEP while running change nothing
     code_clear();
     put16(wait_for(1));
@@ -1475,15 +1535,16 @@
   // Core side: the core reset asserts at core_clk edge 8 after the pin falls and releases at
   // edge 2 after it rises, and sample_in_ready rises at edge 3 over the empty FIFO.
   bit core_held;
-  assign core_held = !core_rst_n && core_low_edges >= 8 ||
-                     core_rst_n && core_low_length >= 8 && core_high_edges <= 2;
+  assign core_held = !core_rst_n && core_low_edges >= CORE_RESET_ASSERT ||
+                     core_rst_n && core_low_length >= CORE_RESET_ASSERT && core_high_edges <= CORE_RESET_RELEASE;
 
   always @(posedge core_clk) begin
     if (core_held && (sample_in_ready !== 1'b0 || sample_out_valid !== 1'b0))
       error("sample_in_ready or sample_out_valid is set while the core is in reset");
     if (core_held && (irq !== 3'b000 || event_out !== 1'b0))
       error("irq or event_out is set while the core is in reset");
-    if (core_rst_n && core_low_length >= 8 && core_high_edges == 3 && sample_in_ready !== 1'b1)
+    if (core_rst_n && core_low_length >= CORE_RESET_ASSERT && core_high_edges == CORE_RESET_RELEASE + 1 &&
+        sample_in_ready !== 1'b1)
       error("sample_in_ready did not rise at core_clk edge 3 after the core reset");
   end
 
@@ -1493,20 +1554,23 @@
   bit port_closed;
   bit port_opening;
   bit slave_held;
-  assign port_closed = !core_rst_n && bus_core_low_edges >= 3 || !bus_rst_n && bus_low_edges >= 3;
-  assign port_opening = core_rst_n && bus_core_low_length >= 2 && bus_core_high_edges <= 3 ||
-                        bus_rst_n && bus_low_length >= 2 && bus_high_edges <= 3;
-  assign slave_held = !bus_rst_n && bus_low_edges >= 2 || bus_rst_n && bus_low_length >= 2 && bus_high_edges <= 2;
+  assign port_closed = !core_rst_n && bus_core_low_edges > BUS_RESET_EDGE ||
+                       !bus_rst_n && bus_low_edges > BUS_RESET_EDGE;
+  assign port_opening = core_rst_n && bus_core_low_length >= BUS_RESET_EDGE && bus_core_high_edges <= BUS_RESET_EDGE + 1 ||
+                        bus_rst_n && bus_low_length >= BUS_RESET_EDGE && bus_high_edges <= BUS_RESET_EDGE + 1;
+  assign slave_held = !bus_rst_n && bus_low_edges >= BUS_RESET_EDGE ||
+                      bus_rst_n && bus_low_length >= BUS_RESET_EDGE && bus_high_edges <= BUS_RESET_EDGE;
 
   always @(posedge bus_clk) begin
-    if ((port_closed || port_opening && (bus_core_high_edges <= 2 || bus_high_edges <= 2)) &&
+    if ((port_closed || port_opening && (bus_core_high_edges <= BUS_RESET_EDGE || bus_high_edges <= BUS_RESET_EDGE)) &&
         (s_axi_awready || s_axi_wready || s_axi_arready))
       error("the AXI port raised a ready while it was closed by a reset");
     if (slave_held && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid ||
                        s_axi_bresp != 0 || s_axi_rresp != 0 || s_axi_rdata != 0))
       error("an AXI output is set while the bus reset is asserted");
-    if (core_rst_n && bus_rst_n && port_opening && (bus_core_high_edges == 3 || bus_high_edges == 3) &&
-        !(bus_core_high_edges < 3 || bus_high_edges < 3) && axi_waiting && axi_open == 0 &&
+    if (core_rst_n && bus_rst_n && port_opening &&
+        (bus_core_high_edges == BUS_RESET_EDGE + 1 || bus_high_edges == BUS_RESET_EDGE + 1) &&
+        bus_core_high_edges > BUS_RESET_EDGE && bus_high_edges > BUS_RESET_EDGE && axi_waiting && axi_open == 0 &&
         !(s_axi_awready || s_axi_arready))
       error("a transfer waiting at a reset release was not accepted at bus_clk edge 4");
   end
@@ -1527,8 +1591,8 @@
   task automatic check_core_reset_state(string what);
     logic [31:0] status;
     read_status(status);
-    if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[21:16] != 0 || status[13:8] != 0)
-      error($sformatf("%s: STATUS 0x%08h, expected halted and both FIFOs empty", what, status));
+    if (status[2:0] !== 3'b001 || status[21:16] != 0 || status[13:8] != 0)
+      error($sformatf("%s: STATUS 0x%08h, expected halted, no error and both FIFOs empty", what, status));
     expect_pc(0, what);
     read_expect(IRQ_STATUS, 0, {what, ": IRQ_STATUS"});
     if (irq !== 3'b000 || sample_out_valid !== 1'b0)
