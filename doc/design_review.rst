@@ -153,7 +153,8 @@ second reading of the plan added the cases R-1 to R-6.
      - Back-to-back host accesses to X or Y stall issue one cycle in ten,
        which stretches the FIR to 40 cycles per output.
      - serious
-     - While the core runs, a host access to X or Y waits until 19 cycles
-       after the previous one, so a 35-cycle output loses at most two.
+     - While the core runs, a host access to X or Y waits until 24 cycles
+       after the previous one. A block of eight outputs takes 288 cycles and
+       loses at most 12, which gives 37.5 cycles per sample.
      - ``workload`` run, with back-to-back host reads of X and Y during the
        FIR

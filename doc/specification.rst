@@ -443,8 +443,8 @@ and the ``LOOP`` over three bodies, and its last output ends with the branch
 back to the ``WAIT``. Inside a block the outputs are 35 cycles apart (34 before
 the last). When the next block is already in the FIFO, its first output comes
 44 cycles after the last output of the previous one, so a block takes 288
-cycles, or 36 per sample. Host accesses at the fastest rate add at most 16
-cycles to a block.
+cycles, or 36 per sample. Host accesses at the fastest rate add at most 12
+cycles to a block, which gives 37.5 cycles per sample.
 
 Host access
 -----------
@@ -452,8 +452,8 @@ Host access
 Host accesses arrive from the bus side as one registered request at a time.
 A host access to X or Y takes the bank for one ``core_clk`` cycle, in which
 the instruction in D does not issue. While the core runs, a host access to X
-or Y waits until at least 19 cycles have passed since the previous one, so
-host traffic costs the FIR at most two cycles per output. Program memory and
+or Y waits until at least 24 cycles have passed since the previous one, so
+host traffic costs a block of eight FIR outputs at most 12 cycles. Program memory and
 ``PC`` accept host accesses only while the core is halted.
 
 Clocks, resets and modes

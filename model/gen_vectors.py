@@ -42,7 +42,7 @@ def filterbank_input(generator):
 
 
 def streams_input(generator):
-    return [generator.getrandbits(32) for _ in range(24)]
+    return [generator.getrandbits(32) for _ in range(36)]
 
 
 def no_input(generator):
@@ -68,7 +68,7 @@ def hex_lines(values, minimum=1):
     return "".join(f"{value & 0xFFFFFFFF:08x}\n" for value in values)
 
 
-def build(name, input_function, fifo_depth=16):
+def build(name, input_function, fifo_depth=32):
     """Returns the files of one program as a dictionary of name to text."""
     program = izar_asm.assemble_file(os.path.join(CASES, name + ".s"))
     inputs = input_function(random.Random(f"{SEED}-{name}"))

@@ -140,7 +140,7 @@ class Result:
 
 
 class Machine:
-    def __init__(self, program_words, x_words=None, y_words=None, inputs=(), fifo_depth=16):
+    def __init__(self, program_words, x_words=None, y_words=None, inputs=(), fifo_depth=32):
         self.program = self.halfwords(program_words)
         self.x_memory = self.halfwords(x_words or [])
         self.y_memory = self.halfwords(y_words or [])
@@ -646,7 +646,7 @@ class Machine:
         return None
 
 
-def run_program(program, inputs=(), fifo_depth=16, max_instructions=1_000_000, trace=None):
+def run_program(program, inputs=(), fifo_depth=32, max_instructions=1_000_000, trace=None):
     machine = Machine(program.words("text"), program.words("x"), program.words("y"), inputs,
                       fifo_depth)
     machine.trace = trace

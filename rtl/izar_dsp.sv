@@ -1,6 +1,6 @@
 // Izar-DSP top level: resets, AXI4-Lite port, host handshake, sample FIFOs and the core
 module izar_dsp #(
-  parameter int SAMPLE_FIFO_DEPTH = 16
+  parameter int SAMPLE_FIFO_DEPTH = 32
 ) (
   input  logic        core_clk,
   input  logic        bus_clk,

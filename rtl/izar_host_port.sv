@@ -158,7 +158,7 @@ module izar_host_port (
     if (!rst_n) begin
       spacing <= 5'd0;
     end else if ((state == STATE_SLOT) && !program_slot_kind) begin
-      spacing <= 5'd17;
+      spacing <= 5'd22;
     end else if (spacing != 5'd0) begin
       spacing <= spacing - 5'd1;
     end

@@ -1033,7 +1033,7 @@
     expect_pc(COUNT_STEPS + 4, what);
   endtask
 
-  // While the core runs, host accesses to X and Y are at least 19 core_clk cycles apart. The
+  // While the core runs, host accesses to X and Y are at least 24 core_clk cycles apart. The
   // answers come back on bus_clk edges, so their spacing may look one cycle shorter.
   task automatic host_spacing();
     logic [31:0] data;
@@ -1049,7 +1049,7 @@
     end
     axi_ready_percent = saved;
     $display("host reads while running: %0d cycles apart at the closest", closest);
-    if (closest < 18)
+    if (closest < 23)
       error($sformatf("host reads of X and Y answered %0d cycles apart while running", closest));
   endtask
 

@@ -17,16 +17,16 @@
         WAIT    #0
         WAIT    #63
 
-; Sixteen low halfwords into X, read back as pairs. The input words are
+; Twenty-eight low halfwords into X, read back as pairs. The input words are
 ; random, and INX keeps bits 15:0 only.
         SETA    X.I0, #BUFFER
         SETA    X.M0, #1
-        LOOP    #16, stored
+        LOOP    #28, stored
         INX     X[I0]+M
 stored:
         SETA    X.I0, #BUFFER
         SETA    X.M0, #2
-        LOOP    #8, echoed
+        LOOP    #14, echoed
         LD32    R4, X[I0]+M
         NOP
         OUT     R4
@@ -42,10 +42,10 @@ echoed:
         OUT     R8
         OUT     R7
 
-; Burst of 20 words, the last two rounded from an accumulator. The burst is
+; Burst of 36 words, the last two rounded from an accumulator. The burst is
 ; longer than the output FIFO, so it stalls whenever sample_out_ready is low.
         MOVI    R9, #0
-        LOOP    #18, burst
+        LOOP    #34, burst
         OUT     R9
         ADDQ    R9, #3
 burst:
