@@ -127,7 +127,7 @@ model-test:
 ci: model-test ci-signoff ci-flow
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-flow: check-sdc check-layout early check-floorplan check-floorplan-bad
 
@@ -141,3 +141,8 @@ image: $(BUILD_DIR)/$(IMAGE_STAGE)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Clock tree, routing, final views and sign-off
+-include flow/backend.mk
+# Own checks of the targets that sign-off does not measure
+-include scripts/checks.mk
