@@ -1,0 +1,39 @@
+"""Four-state simulation in which no control output of izar_dsp may stay unknown after reset."""
+
+import argparse
+import os
+import re
+import sys
+
+from simulation import HERE, SRAM_MODELS, fail, need_files, run, write_cell_models
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist", help="synthesized or final Verilog netlist of izar_dsp")
+parser.add_argument("--work", required=True)
+args = parser.parse_args()
+
+need_files(args.netlist)
+libraries = os.environ.get("TYPICAL_LIBS", "").split()
+if not libraries:
+    fail("TYPICAL_LIBS is not set")
+os.makedirs(args.work, exist_ok=True)
+cells = os.path.join(args.work, "cells.v")
+write_cell_models(libraries[0], cells)
+
+# Simulation
+simulation = os.path.join(args.work, "reset_x.vvp")
+run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "izar_reset_x_bench", "-o", simulation, cells, *SRAM_MODELS,
+     args.netlist, os.path.join(HERE, "reset_x_bench.sv")], 300, os.path.join(args.work, "compile.log"))
+transcript = run(["vvp", "-n", simulation], 600, os.path.join(args.work, "reset_x.log"))
+
+print(f"netlist {args.netlist}, Icarus with every flop, latch and memory word unknown at start")
+for line in transcript.splitlines():
+    if line.startswith("FAIL") or re.match(r"\d+ (cycles unknown|reads)", line):
+        print(line)
+if "RESET X PASS" in transcript.splitlines():
+    print("PASS reset x: every control output known from the end of the minimum reset on")
+    sys.exit(0)
+if "RESET X FAIL" in transcript.splitlines():
+    print("FAIL reset x: see the lines above")
+    sys.exit(1)
+fail(f"the simulation gave no verdict, see {args.work}/reset_x.log")
