@@ -553,19 +553,13 @@ feed points for static IR drop.
 Size
 ----
 
-The plan put the design at about 31,000 logic cells. The first synthesis of
-the whole RTL with ``SAMPLE_FIFO_DEPTH`` at 16 gave 26,392 logic cells
+The plan put the design at about 31,000 logic cells. The synthesis of the RTL
+at commit 818a9f0 with ``SAMPLE_FIFO_DEPTH`` at 16 gave 26,392 logic cells
 (buffers and ties aside), with 3,431 flops. Each FIFO entry costs about 70
 cells in each of the two FIFOs, so the depth of 32, the top of the allowed
-range, comes nearest the plan and gives 28,675 logic cells and 4,459 flops.
+range, comes nearest the plan and gives 28,675 logic cells and 4,459 flops
+(synthesis of commit e841bcf).
 The throughput does not depend on the depth. The planned size is therefore
 corrected to about 29,000 logic cells, and the outline is derived from the
 area measured at RTL freeze (see the floorplan document).
 
-============================  ======================
-Unit                          Share of logic cells
-============================  ======================
-core pipeline and memories    about 23,300
-two sample FIFOs (32 words)   about 4,500
-AXI slave, bridge, resets     about 900
-============================  ======================
