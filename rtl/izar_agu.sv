@@ -18,7 +18,9 @@ module izar_agu (
   input  logic [10:0] set_value,
 
   output logic [10:0] address,
-  output logic [8:0]  second_row
+  output logic [8:0]  second_row,
+  output logic        premodify,
+  output logic [1:0]  pointer_low
 );
 
   localparam logic [1:0] MODIFY_NONE   = 2'd0;
@@ -131,7 +133,9 @@ module izar_agu (
   end
 
   // access address, and the row of the word that holds the second halfword
-  assign address = (modify == MODIFY_PRE_K) ? modified : index;
+  assign premodify   = modify == MODIFY_PRE_K;
+  assign pointer_low = index[1:0];
+  assign address     = premodify ? modified : index;
 
   always_comb begin
     if ((mode == MODE_MODULO) && ({1'b0, address} == last)) begin
@@ -142,11 +146,16 @@ module izar_agu (
   end
 
   // pointer sets
+  // B + L - 1 goes through one adder as a carry-save pair. With a third row
+  // of ones for the -1, the sum row is ~(x ^ y) and the carry row is x | y.
+  logic [11:0] last_other;
+  logic [11:0] last_value;
   logic [11:0] last_next;
 
-  assign last_next = (set_register == SET_LENGTH)
-                     ? {1'b0, base_register[set_pointer]} + {1'b0, set_value} - 12'd1
-                     : {1'b0, set_value} + {1'b0, length_register[set_pointer]} - 12'd1;
+  assign last_other = {1'b0, (set_register == SET_LENGTH) ? base_register[set_pointer]
+                                                          : length_register[set_pointer]};
+  assign last_value = {1'b0, set_value};
+  assign last_next  = ~(last_value ^ last_other) + {last_value[10:0] | last_other[10:0], 1'b0};
 
   for (genvar set = 0; set < 4; set++) begin : g_set
     logic set_here;

@@ -1,7 +1,8 @@
 // E1 arithmetic beside the multipliers. It runs the 32-bit register
 // operations on the operands registered at the end of D, and prepares the
 // 40-bit accumulator operand (copy, saturate, shift or extended register) that
-// lane 0 adds in E2. round_sat for RND and OUTR shares its accumulator read.
+// lane 0 adds in E2. round_sat for RND and OUTR shifts in E1 and rounds and
+// saturates in E2, where the zero and sign flags of the write-back are formed.
 module izar_alu (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +19,9 @@ module izar_alu (
   input  logic [39:0] accumulator [4],
 
   output logic [39:0] accumulator_operand,
-  output logic [31:0] result
+  output logic [31:0] result_e2,
+  output logic        zero_e2,
+  output logic        negative_e2
 );
 
   localparam logic [3:0] ALU_PASS  = 4'd0;
@@ -124,25 +127,19 @@ module izar_alu (
     endcase
   end
 
-  // round_sat: shift right first, then add the last bit shifted out
-  logic [39:0] round_shifted;
-  logic        round_bit;
-  logic [40:0] rounded;
+  // round_sat in E1 registers t = A >>> (s - 1), or 2A for s = 0, so that E2
+  // only adds the round bit t[0] to t >>> 1.
+  logic [40:0] round_shifted_next;
+  logic        round_load;
 
-  assign round_shifted = 40'($signed(source) >>> shift[4:0]);
-  assign round_bit     = (shift[4:0] != 5'd0) && source[6'(shift[4:0]) - 6'd1];
-
-  izar_prefix_adder #(
-    .WIDTH (41)
-  ) u_round (
-    .a        ({round_shifted[39], round_shifted}),
-    .b        (41'd0),
-    .carry_in (round_bit),
-    .sum      (rounded)
-  );
+  assign round_shifted_next = 41'($signed({source, 1'b0}) >>> shift[4:0]);
+  assign round_load         = result_load && (operation == ALU_ROUND);
 
   // result register
   logic [31:0] result_next;
+  logic [31:0] result;
+  logic        round_select;
+  logic [40:0] round_shifted;
 
   always_comb begin
     case (operation)
@@ -159,7 +156,6 @@ module izar_alu (
       ALU_SUBS:  result_next = saturated;
       ALU_NEG:   result_next = sum;
       ALU_MOVHI: result_next = {operand_b[15:0], operand_a[15:0]};
-      ALU_ROUND: result_next = saturate32(rounded);
       ALU_PASS:  result_next = operand_b;
       default:   result_next = operand_b;
     endcase
@@ -167,10 +163,81 @@ module izar_alu (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result <= 32'd0;
+      result       <= 32'd0;
+      round_select <= 1'b0;
     end else if (result_load) begin
-      result <= result_next;
+      result       <= result_next;
+      round_select <= operation == ALU_ROUND;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_shifted <= 41'd0;
+    end else if (round_load) begin
+      round_shifted <= round_shifted_next;
+    end
+  end
+
+  // round_sat in E2
+  // The increment is a prefix tree of ANDs whose nets are kept, because area
+  // recovery would otherwise turn it into a ripple chain.
+  logic [39:0] quotient;
+  logic        round_bit;
+  logic [31:0] ones_first;
+  (* keep *) logic [31:0] ones_below [5];
+  logic [31:0] incremented;
+  logic        positive_overflow;
+  logic        negative_overflow;
+  logic [31:0] rounded;
+
+  assign quotient   = round_shifted[40:1];
+  assign round_bit  = round_shifted[0];
+  assign ones_first = {quotient[30:0], round_bit};
+
+  for (genvar level = 0; level < 5; level++) begin : g_increment
+    localparam int DISTANCE = 1 << level;
+
+    logic [31:0] previous;
+
+    if (level == 0) begin : g_first
+      assign previous = ones_first;
+    end else begin : g_next
+      assign previous = ones_below[level - 1];
+    end
+
+    for (genvar position = 0; position < 32; position++) begin : g_position
+      if (position >= DISTANCE) begin : g_combine
+        assign ones_below[level][position] = previous[position] & previous[position - DISTANCE];
+      end else begin : g_pass
+        assign ones_below[level][position] = previous[position];
+      end
+    end
+  end
+
+  assign incremented       = quotient[31:0] ^ ones_below[4];
+  assign positive_overflow = !quotient[39] && ((|quotient[38:31]) || ones_below[4][31]);
+  assign negative_overflow = quotient[39] && !(&quotient[38:31]);
+
+  always_comb begin
+    if (positive_overflow) begin
+      rounded = 32'h7fff_ffff;
+    end else if (negative_overflow) begin
+      rounded = 32'h8000_0000;
+    end else begin
+      rounded = incremented;
+    end
+  end
+
+  // write-back value and flags
+  // A rounded result is zero exactly when t is 0 or -1, and negative when t is
+  // below -1.
+  logic round_all_ones;
+
+  assign round_all_ones = &round_shifted;
+  assign result_e2      = round_select ? rounded : result;
+  assign zero_e2        = round_select ? ((round_shifted == 41'd0) || round_all_ones)
+                                       : (result == 32'd0);
+  assign negative_e2    = round_select ? (round_shifted[40] && !round_all_ones) : result[31];
 
 endmodule

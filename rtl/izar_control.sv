@@ -58,7 +58,9 @@ module izar_control #(
   input  logic [1:0]  accumulator_index,
   input  logic [2:0]  accumulator_operand,
   input  logic [5:0]  accumulator_shift,
-  input  logic [31:0] operand_b_value,
+  input  logic [10:0] operand_b_value,
+  input  logic        value_zero,
+  input  logic        value_negative,
 
   // fetch
   input  logic        slots_ready,
@@ -66,6 +68,7 @@ module izar_control #(
   output logic        fetch_enable,
   output logic        invalidate,
   output logic        redirect,
+  output logic        redirect_request,
   output logic        redirect_keep,
   output logic [10:0] redirect_address,
   output logic [1:0]  loop_depth_next,
@@ -166,7 +169,7 @@ module izar_control #(
 
   assign sequential = pc + (length32 ? 11'd2 : 11'd1);
   assign body_end   = (loop_depth != 2'd0) && (sequential == loop_active_end) && !is_loop;
-  assign loop_count = loop_count_from_register ? operand_b_value[10:0] : loop_count_immediate;
+  assign loop_count = loop_count_from_register ? operand_b_value : loop_count_immediate;
 
   izar_loop_stack u_loop_stack (
     .clk          (pipe_clk),
@@ -186,13 +189,8 @@ module izar_control #(
     .count_next   (loop_count_next)
   );
 
-  // branch condition
-  logic value_zero;
-  logic value_negative;
+  // branch condition, from the flags that come with the register read
   logic taken;
-
-  assign value_zero     = operand_b_value == 32'd0;
-  assign value_negative = operand_b_value[31];
 
   always_comb begin
     case (branch_condition)
@@ -258,7 +256,8 @@ module izar_control #(
                         && !register_hazard && !input_empty && !host_slot;
 
   // redirects to fetch
-  assign redirect         = issue && (is_loop || (is_branch && taken));
+  assign redirect_request = is_loop || (is_branch && taken);
+  assign redirect         = issue && redirect_request;
   assign redirect_keep    = is_branch;
   assign redirect_address = is_loop ? sequential : branch_target;
   assign invalidate       = stop || host_invalidate;

@@ -54,6 +54,7 @@ module izar_core #(
   logic        fetch_enable;
   logic        invalidate;
   logic        redirect;
+  logic        redirect_request;
   logic        redirect_keep;
   logic [10:0] redirect_address;
   logic        issue;
@@ -66,6 +67,7 @@ module izar_core #(
   logic        instruction_valid;
   logic [31:0] instruction;
   logic [33:0] predecoded;
+  logic [15:0] read_select [4];
   logic        slots_ready;
   logic        fetch_busy;
 
@@ -95,6 +97,7 @@ module izar_core #(
     .invalidate        (invalidate),
     .restart_address   (pc),
     .redirect          (redirect),
+    .redirect_request  (redirect_request),
     .redirect_keep     (redirect_keep),
     .redirect_address  (redirect_address),
     .take              (issue),
@@ -105,6 +108,7 @@ module izar_core #(
     .instruction_valid (instruction_valid),
     .instruction       (instruction),
     .predecoded        (predecoded),
+    .read_select       (read_select),
     .slots_ready       (slots_ready),
     .busy              (fetch_busy),
     .host_slot         (host_program_slot),
@@ -283,32 +287,44 @@ module izar_core #(
   logic [31:0] read_data_b;
   logic [31:0] read_data_c;
   logic [31:0] read_data_d;
+  logic        value_zero;
+  logic        value_negative;
   logic        e2_write0_enable;
   logic [3:0]  e2_write0_register;
   logic        e2_write0_from_x;
   logic        e2_write1_enable;
   logic [3:0]  e2_write1_register;
   logic [31:0] result;
+  logic        result_zero;
+  logic        result_negative;
   logic [31:0] x_load_data;
+  logic        x_load_zero;
   logic [31:0] y_load_data;
+  logic        y_load_zero;
 
   izar_regfile u_regfile (
-    .clk            (pipe_clk),
-    .rst_n          (rst_n),
-    .read_address_a (address_a),
-    .read_address_b (address_b),
-    .read_address_c (address_c),
-    .read_address_d (address_d),
-    .read_data_a    (read_data_a),
-    .read_data_b    (read_data_b),
-    .read_data_c    (read_data_c),
-    .read_data_d    (read_data_d),
-    .write0_enable  (e2_write0_enable),
-    .write0_address (e2_write0_register),
-    .write0_data    (e2_write0_from_x ? x_load_data : result),
-    .write1_enable  (e2_write1_enable),
-    .write1_address (e2_write1_register),
-    .write1_data    (y_load_data)
+    .clk             (pipe_clk),
+    .rst_n           (rst_n),
+    .read_address_a  (address_a),
+    .read_address_b  (address_b),
+    .read_address_c  (address_c),
+    .read_address_d  (address_d),
+    .read_select     (read_select),
+    .read_data_a     (read_data_a),
+    .read_data_b     (read_data_b),
+    .read_data_c     (read_data_c),
+    .read_data_d     (read_data_d),
+    .zero_b          (value_zero),
+    .negative_b      (value_negative),
+    .write0_enable   (e2_write0_enable),
+    .write0_address  (e2_write0_register),
+    .write0_data     (e2_write0_from_x ? x_load_data : result),
+    .write0_zero     (e2_write0_from_x ? x_load_zero : result_zero),
+    .write0_negative (e2_write0_from_x ? x_load_data[31] : result_negative),
+    .write1_enable   (e2_write1_enable),
+    .write1_address  (e2_write1_register),
+    .write1_data     (y_load_data),
+    .write1_zero     (y_load_zero)
   );
 
   // control
@@ -392,12 +408,15 @@ module izar_core #(
     .accumulator_index        (accumulator_index),
     .accumulator_operand      (accumulator_operand),
     .accumulator_shift        (accumulator_shift),
-    .operand_b_value          (read_data_b),
+    .operand_b_value          (read_data_b[10:0]),
+    .value_zero               (value_zero),
+    .value_negative           (value_negative),
     .slots_ready              (slots_ready),
     .fetch_busy               (fetch_busy),
     .fetch_enable             (fetch_enable),
     .invalidate               (invalidate),
     .redirect                 (redirect),
+    .redirect_request         (redirect_request),
     .redirect_keep            (redirect_keep),
     .redirect_address         (redirect_address),
     .loop_depth_next          (loop_depth_next),
@@ -479,7 +498,9 @@ module izar_core #(
     .shift               (e1_accumulator_shift),
     .accumulator         (accumulator),
     .accumulator_operand (accumulator_operand_e1),
-    .result              (result)
+    .result_e2           (result),
+    .zero_e2             (result_zero),
+    .negative_e2         (result_negative)
   );
 
   assign out_data = result;
@@ -514,8 +535,12 @@ module izar_core #(
   logic [10:0] set_value;
   logic [10:0] x_address;
   logic [8:0]  x_second_row;
+  logic        x_premodify;
+  logic [1:0]  x_pointer_low;
   logic [10:0] y_address;
   logic [8:0]  y_second_row;
+  logic        y_premodify;
+  logic [1:0]  y_pointer_low;
 
   assign set_value = seta_from_register ? read_data_b[10:0] : seta_immediate;
 
@@ -531,7 +556,9 @@ module izar_core #(
     .set_pointer    (seta_pointer),
     .set_value      (set_value),
     .address        (x_address),
-    .second_row     (x_second_row)
+    .second_row     (x_second_row),
+    .premodify      (x_premodify),
+    .pointer_low    (x_pointer_low)
   );
 
   izar_agu u_y_agu (
@@ -546,7 +573,9 @@ module izar_core #(
     .set_pointer    (seta_pointer),
     .set_value      (set_value),
     .address        (y_address),
-    .second_row     (y_second_row)
+    .second_row     (y_second_row),
+    .premodify      (y_premodify),
+    .pointer_low    (y_pointer_low)
   );
 
   // X and Y memories
@@ -572,6 +601,8 @@ module izar_core #(
     .size32          (x_size32),
     .address         (x_address),
     .second_row      (x_second_row),
+    .premodify       (x_premodify),
+    .pointer_low     (x_pointer_low),
     .store_data      (store_from_input ? in_data : read_data_c),
     .advance         (pipe_enable),
     .host_slot       (host_x_slot),
@@ -582,6 +613,7 @@ module izar_core #(
     .host_capture    (host_x_capture),
     .host_read_data  (host_x_data),
     .load_data       (x_load_data),
+    .load_zero       (x_load_zero),
     .bank_enable     (x_enable),
     .bank_write      (x_bank_write),
     .bank_address    (x_bank_address),
@@ -599,6 +631,8 @@ module izar_core #(
     .size32          (y_size32),
     .address         (y_address),
     .second_row      (y_second_row),
+    .premodify       (y_premodify),
+    .pointer_low     (y_pointer_low),
     .store_data      (store_from_input ? in_data : read_data_d),
     .advance         (pipe_enable),
     .host_slot       (host_y_slot),
@@ -609,6 +643,7 @@ module izar_core #(
     .host_capture    (host_y_capture),
     .host_read_data  (host_y_data),
     .load_data       (y_load_data),
+    .load_zero       (y_load_zero),
     .bank_enable     (y_enable),
     .bank_write      (y_bank_write),
     .bank_address    (y_bank_address),

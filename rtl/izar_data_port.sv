@@ -12,6 +12,8 @@ module izar_data_port (
   input  logic        size32,
   input  logic [10:0] address,
   input  logic [8:0]  second_row,
+  input  logic        premodify,
+  input  logic [1:0]  pointer_low,
   input  logic [31:0] store_data,
   input  logic        advance,
 
@@ -24,6 +26,7 @@ module izar_data_port (
   output logic [31:0] host_read_data,
 
   output logic [31:0] load_data,
+  output logic        load_zero,
 
   output logic [1:0]  bank_enable,
   output logic [1:0]  bank_write,
@@ -42,7 +45,11 @@ module izar_data_port (
 
   // A 32-bit access at an odd halfword takes its high half from the other
   // bank, also when it wraps in a modulo buffer, so the bank enables, masks
-  // and halves follow from the low address bits alone.
+  // and halves follow from the low address bits alone. The enables use the
+  // pointer's own low bits, which are the address unless the access is
+  // pre-modified. A pre-modified access enables both banks, because its
+  // address comes too late for the enable pins, and the masks keep the other
+  // bank unwritten.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic low_here;
     logic high_here;
@@ -50,13 +57,20 @@ module izar_data_port (
     logic half1_low;
     logic mask_half0;
     logic mask_half1;
+    logic pointer_low_here;
+    logic pointer_here;
+    logic enable_here;
 
-    assign low_here   = address[1] == 1'(bank);
-    assign high_here  = size32 && (low_here ? !address[0] : address[0]);
-    assign half0_low  = low_here && !address[0];
-    assign half1_low  = low_here && address[0];
-    assign mask_half0 = half0_low || (high_here && !low_here);
-    assign mask_half1 = half1_low || (high_here && low_here);
+    assign low_here     = address[1] == 1'(bank);
+    assign high_here    = size32 && (low_here ? !address[0] : address[0]);
+    assign half0_low    = low_here && !address[0];
+    assign half1_low    = low_here && address[0];
+    assign mask_half0   = half0_low || (high_here && !low_here);
+    assign mask_half1   = half1_low || (high_here && low_here);
+    assign pointer_low_here = pointer_low[1] == 1'(bank);
+    assign pointer_here     = pointer_low_here
+                              || (size32 && (pointer_low_here ? !pointer_low[0] : pointer_low[0]));
+    assign enable_here      = premodify || pointer_here;
 
     always_comb begin
       if (host_slot) begin
@@ -67,8 +81,8 @@ module izar_data_port (
         bank_mask[bank]       = {{8{host_strobe[3]}}, {8{host_strobe[2]}},
                                  {8{host_strobe[1]}}, {8{host_strobe[0]}}};
       end else begin
-        bank_enable[bank]     = access && (low_here || high_here);
-        bank_write[bank]      = access && write && (low_here || high_here);
+        bank_enable[bank]     = access && enable_here;
+        bank_write[bank]      = access && write && enable_here;
         bank_address[bank]    = low_here ? address[10:2] : second_row;
         bank_write_data[bank] = {half1_low ? low_data : high_data,
                                  half0_low ? low_data : high_data};
@@ -146,6 +160,20 @@ module izar_data_port (
   assign high_half = pick(high_select_e2);
   assign load_data = size32_e2 ? {high_half, low_half}
                                : {{16{low_half[15]}}, low_half};
+
+  // zero flag of the load for the branch condition, with the halfword compares
+  // made on the read registers in parallel with the selection
+  logic [3:0] half_zero;
+  logic       low_zero;
+  logic       high_zero;
+
+  assign half_zero[0]  = read_register[0][15:0] == 16'd0;
+  assign half_zero[1]  = read_register[0][31:16] == 16'd0;
+  assign half_zero[2]  = read_register[1][15:0] == 16'd0;
+  assign half_zero[3]  = read_register[1][31:16] == 16'd0;
+  assign low_zero      = half_zero[low_select_e2];
+  assign high_zero     = half_zero[high_select_e2];
+  assign load_zero     = low_zero && (high_zero || !size32_e2);
 
   assign host_read_data = read_register[host_word[0]];
 

@@ -12,6 +12,7 @@ module izar_fetch (
   input  logic        invalidate,
   input  logic [10:0] restart_address,
   input  logic        redirect,
+  input  logic        redirect_request,
   input  logic        redirect_keep,
   input  logic [10:0] redirect_address,
   input  logic        take,
@@ -24,6 +25,7 @@ module izar_fetch (
   output logic        instruction_valid,
   output logic [31:0] instruction,
   output logic [33:0] predecoded,
+  output logic [15:0] read_select [4],
   output logic        slots_ready,
   output logic        busy,
 
@@ -95,40 +97,94 @@ module izar_fetch (
 
   // F1 launch; what the aligner takes in this cycle counts as gone, or a
   // buffer left with an odd halfword would starve every third cycle. The
-  // compares are made for each amount taken, so that issue only selects.
+  // compares are made for each amount taken and for each length of the pair
+  // in flight, so that the loop check and issue only select.
   logic [3:0]  words_held;
-  logic [4:0]  held;
-  logic        room;
+  logic [4:0]  stored;
+  logic [2:0]  room_plain;
+  logic [2:0]  room_inner;
+  logic [2:0]  room_outer;
+  logic [2:0]  room_limits;
   logic        launch_refetch;
   logic        launch;
   logic [10:0] launch_address;
   logic [1:0]  consumed;
+  logic [1:0]  first_length;
+  logic        first_ready;
 
-  assign words_held     = words_valid ? {1'b0, words_count} : 4'd0;
-  assign held           = 5'(buffer_count) + 5'(words_held) + 5'(flight_count);
-  assign room           = (held <= 5'd4)
-                          || ((consumed == 2'd1) && (held <= 5'd5))
-                          || ((consumed == 2'd2) && (held <= 5'd6));
-  assign launch_refetch = enable && need_refetch && !invalidate;
-  assign launch         = !invalidate && (redirect || launch_refetch || (enable && room));
+  function automatic logic [2:0] limits(input logic [4:0] held);
+    return {held <= 5'd6, held <= 5'd5, held <= 5'd4};
+  endfunction
+
+  assign words_held = words_valid ? {1'b0, words_count} : 4'd0;
+  assign stored     = 5'(buffer_count) + 5'(words_held);
+  assign room_plain = limits(stored + (flight_valid ? 5'd4 - {4'd0, flight_address[0]} : 5'd0));
+  assign room_inner = limits(stored + 5'(3'(loop_end[inner] - flight_address)));
+  assign room_outer = limits(stored + 5'(3'(loop_end[0] - flight_address)));
 
   always_comb begin
-    if (redirect) begin
-      launch_address = redirect_address;
-    end else if (need_refetch) begin
-      launch_address = restart_address;
-    end else if (loop_jump) begin
-      launch_address = jump_target;
+    if (inner_repeat) begin
+      room_limits = room_inner;
+    end else if (outer_repeat) begin
+      room_limits = room_outer;
     end else begin
-      launch_address = fetch_address;
+      room_limits = room_plain;
     end
   end
+
+  function automatic logic room_after(input logic [1:0] taken);
+    return room_limits[0]
+           || ((taken == 2'd1) && room_limits[1])
+           || ((taken == 2'd2) && room_limits[2]);
+  endfunction
+
+  // The launch is formed for both outcomes of issue, which arrives last.
+  logic [1:0] consumed_taken;
+  logic [1:0] consumed_held;
+  logic       launch_taken;
+  logic       launch_held;
+
+  assign consumed_taken = first_ready ? first_length : 2'd0;
+  assign consumed_held  = (!instruction_valid && first_ready) ? first_length : 2'd0;
+  assign launch_refetch = enable && need_refetch && !invalidate;
+  assign launch_taken   = !invalidate
+                          && (redirect_request || launch_refetch || (enable && room_after(consumed_taken)));
+  assign launch_held    = !invalidate && (launch_refetch || (enable && room_after(consumed_held)));
+  assign launch         = take ? launch_taken : launch_held;
+
+  // The rows of the launch are formed for the redirect and for the other
+  // sources apart, so that a late redirect only selects.
+  logic [10:0] local_address;
+  logic [8:0]  local_next_row;
+  logic [8:0]  local_odd_row;
+  logic [8:0]  redirect_next_row;
+  logic [8:0]  redirect_odd_row;
+  logic [8:0]  launch_next_row;
+  logic [8:0]  launch_odd_row;
+
+  always_comb begin
+    if (need_refetch) begin
+      local_address = restart_address;
+    end else if (loop_jump) begin
+      local_address = jump_target;
+    end else begin
+      local_address = fetch_address;
+    end
+  end
+
+  assign local_next_row    = local_address[10:2] + 9'd1;
+  assign local_odd_row     = local_address[10:2] + {8'd0, local_address[1]};
+  assign redirect_next_row = redirect_address[10:2] + 9'd1;
+  assign redirect_odd_row  = redirect_address[10:2] + {8'd0, redirect_address[1]};
+  assign launch_address    = redirect ? redirect_address : local_address;
+  assign launch_next_row   = redirect ? redirect_next_row : local_next_row;
+  assign launch_odd_row    = redirect ? redirect_odd_row : local_odd_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_address <= 11'd0;
     end else if (launch || loop_jump) begin
-      fetch_address <= launch ? {launch_address[10:2] + 9'd1, launch_address[1], 1'b0} : jump_target;
+      fetch_address <= launch ? {launch_next_row, launch_address[1], 1'b0} : jump_target;
     end
   end
 
@@ -164,7 +220,7 @@ module izar_fetch (
       bank_enable[0]  = launch;
       bank_enable[1]  = launch;
       bank_write      = 1'b0;
-      bank_address[0] = launch_address[10:2] + {8'd0, launch_address[1]};
+      bank_address[0] = launch_odd_row;
       bank_address[1] = launch_address[10:2];
     end
   end
@@ -259,9 +315,7 @@ module izar_fetch (
     end
   end
 
-  logic [1:0] first_length;
   logic [1:0] second_length;
-  logic       first_ready;
   logic       load_instruction;
 
   assign first_length     = stream[0][15] ? 2'd2 : 2'd1;
@@ -283,21 +337,25 @@ module izar_fetch (
 
   logic [31:0] instruction_next;
   logic [33:0] predecoded_next;
+  logic [15:0] read_select_next [4];
 
   assign instruction_next = {stream[0], stream[0][15] ? stream[1] : 16'd0};
 
   izar_predecode u_predecode (
     .instruction (instruction_next),
-    .fields      (predecoded_next)
+    .fields      (predecoded_next),
+    .read_select (read_select_next)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       instruction <= 32'd0;
       predecoded  <= 34'd0;
+      read_select <= '{default: 16'd1};
     end else if (load_instruction && first_ready) begin
       instruction <= instruction_next;
       predecoded  <= predecoded_next;
+      read_select <= read_select_next;
     end
   end
 

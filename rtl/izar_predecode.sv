@@ -1,11 +1,13 @@
 // Register-port addresses and memory-access fields of an instruction, decoded
 // in the aligner and registered beside the instruction register. The register
-// reads, interlocks, address units and bank ports in D then start from flops.
+// reads, interlocks, address units and bank ports in D then start from flops,
+// and each read port also gets its address as a one-hot select.
 module izar_predecode (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] instruction,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [33:0] fields
+  output logic [33:0] fields,
+  output logic [15:0] read_select [4]
 );
 
   localparam logic [1:0] MODIFY_POST_M = 2'd1;
@@ -159,6 +161,11 @@ module izar_predecode (
   assign address_d = dual ? {1'b0, instruction[2:0]} : long32 ? instruction[20:17] : half[3:0];
   assign use_c     = x_access && x_write && !input_store;
   assign use_d     = y_access && y_write && !input_store;
+
+  assign read_select[0] = 16'd1 << address_a;
+  assign read_select[1] = 16'd1 << address_b;
+  assign read_select[2] = 16'd1 << address_c;
+  assign read_select[3] = 16'd1 << address_d;
 
   assign fields = {use_d, address_d, use_c, address_c, use_b, address_b, use_a, address_a,
                    y_modify, y_pointer, y_size32, y_write, y_access,
