@@ -1,3 +1,5 @@
 run,stage,core_clk_wns_ns,core_clk_tns_ns,bus_clk_wns_ns,bus_clk_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utilization_pct,record
 first_rtl_1,3_place,-3.189,-1574.0,0.000,0.000,-0.165,0,,454776,53.45,place_first_rtl.rst
 first_rtl_2,3_place,-2.099,-714.2,0.000,0.000,-0.119,0,,465441,53.35,place_first_rtl.rst
+rtl_timing_base,3_place,-1.554,-61.74,0.000,0.000,,0,,,,rtl_timing_closure.rst
+rtl_timing_5,3_place,-0.187,-2.62,0.000,0.000,,0,,554120,53.01,rtl_timing_closure.rst
