@@ -16,9 +16,10 @@ Outline
 
 The utilization is the standard-cell area plus the macro area over the core
 area, measured on the placed database (``3_place.odb``, after scan insertion,
-electrical repair and setup repair). It must be 53% on a 1.3:1 outline. Until
-RTL freeze the floorplan stage derives the core from the netlist that it has
-just read:
+electrical repair and setup repair). It must be 53% on a 1.3:1 outline. We
+derived the core at RTL freeze (commit 6341786) from the netlist of that RTL,
+and the outline is fixed from then on (``CORE_WIDTH`` and ``CORE_HEIGHT`` in
+``flow/config.mk``):
 
 .. math::
 
@@ -31,24 +32,21 @@ repair. The width is :math:`\sqrt{1.3 \, A_{core}}` rounded up to whole sites
 (0.48 um), and the height is the rest rounded up to whole rows (3.78 um). The
 clock tree and hold repair come later and are not in the 53%.
 
-For the current RTL the figures are:
-
-==========================================  ==============
-Figure                                      Value
-==========================================  ==============
-cell area with scan flops, ties             414,879 um2
+==========================================  ======================
+Figure at RTL freeze                        Value
+==========================================  ======================
+cell area with scan flops, ties             502,387 um2
 allowance :math:`k`                         1.10
 macro area (6 x 79,720 um2)                 478,319 um2
-core                                        1514.40 x 1168.02 um
-core area                                   1.769 mm2
-die (core plus 10.08 um and 11.34 um)       1534.56 x 1190.70 um
-cell area at placement                      465,441 um2
-utilization at placement                    53.4%
-==========================================  ==============
+core                                        1590.24 x 1224.72 um
+core area                                   1.948 mm2
+die (core plus 10.08 um and 11.34 um)       1610.40 x 1247.40 um
+die area                                    2.009 mm2
+cell area at placement                      554,120 um2
+utilization at placement                    53.01%
+==========================================  ======================
 
-Placement repair added 12.2% to the cell area, against the 10% allowed, which
-leaves the utilization within the check's tolerance of 3 points. The outline is
-fixed at RTL freeze, and the allowance then only records how it was derived.
+Placement repair added 10.3% to the cell area, close to the allowance.
 
 Macros
 ------

@@ -559,7 +559,17 @@ at commit 818a9f0 with ``SAMPLE_FIFO_DEPTH`` at 16 gave 26,392 logic cells
 cells in each of the two FIFOs, so the depth of 32, the top of the allowed
 range, comes nearest the plan and gives 28,675 logic cells and 4,459 flops
 (synthesis of commit e841bcf).
-The throughput does not depend on the depth. The planned size is therefore
-corrected to about 29,000 logic cells, and the outline is derived from the
+The throughput does not depend on the depth. The timing work that followed
+brought the frozen RTL to 27,396 logic cells (commit 6341786), so the planned
+size is corrected to about 27,400 logic cells, and the outline is derived from the
 area measured at RTL freeze (see the floorplan document).
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6341786, where placement first met the target of
+5% of the period (slow corner, WNS -0.187 ns) with 27,396 logic cells. The
+outline was derived from that netlist and is fixed (see the floorplan
+document). A later RTL change needs a reason from a report, a review finding
+or a failing test, named in its commit.

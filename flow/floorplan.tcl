@@ -17,20 +17,18 @@ remove_buffers
 scan_replace
 
 # Core size
+# The outline was derived at RTL freeze (commit 6341786) and is fixed from then on:
 # core area = (cell area with scan flops x PLACE_AREA_ALLOWANCE + macro area) / utilization,
-# at the aspect ratio CORE_ASPECT_RATIO, rounded up to whole sites and rows. The allowance
-# covers the buffers and upsizing of placement repair; the clock tree and hold cells come
-# later and are not counted. For the first full RTL: (403,758 um2 x 1.10 + 478,319 um2) / 0.53
-# = 1.746 mm2, or 1504.32 x 1160.46 um, and placement then added 12.6% to the cells.
+# at the aspect ratio CORE_ASPECT_RATIO, rounded up to whole sites and rows, which gave
+# (502,387 um2 x 1.10 + 478,319 um2) / 0.53 = 1.947 mm2, or 1590.24 x 1224.72 um. Placement
+# then measured 53.01%. The clock tree and hold cells come later and are not counted.
 lassign [instance_area] cell_area macro_area
 set allowance $::env(PLACE_AREA_ALLOWANCE)
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area * $allowance + $macro_area) / $utilization}]
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $::env(SITE)]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set file [open [report_path floorplan_area.txt] w]
