@@ -1,0 +1,88 @@
+# Izar-DSP clock tree, routing, ECO, final views and sign-off
+.PHONY: cts grt route eco final gds views signoff
+
+FINAL_SDC = $(BUILD_DIR)/views_func.sdc
+BACKEND_COMMON = $(COMMON) flow/backend.tcl
+FILES_cts = $(BUILD_DIR)/3_place.odb flow/clock.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+FILES_grt = $(BUILD_DIR)/4_cts.odb flow/global_route.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+FILES_route = $(BUILD_DIR)/5_1_grt.odb flow/route.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+FILES_extract = $(BUILD_DIR)/5_route.odb flow/extract.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+FILES_eco = $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route_slow.spef $(BUILD_DIR)/5_route_fast.spef \
+  flow/eco.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+FILES_final = $(BUILD_DIR)/5_3_eco.odb flow/final.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON)
+FILES_gds = $(BUILD_DIR)/6_final.def flow/stream_gds.py
+FILES_views = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef \
+  $(FINAL_SDC) flow/views.tcl $(BACKEND_COMMON)
+SETTINGS_cts = $(CTS_SETTINGS) $(COMMON_SETTINGS) DONT_USE
+SETTINGS_grt = $(ROUTE_SETTINGS) $(COMMON_SETTINGS) DONT_USE
+SETTINGS_route = $(ROUTE_SETTINGS) $(COMMON_SETTINGS)
+SETTINGS_extract = $(FINAL_SETTINGS) $(COMMON_SETTINGS)
+SETTINGS_eco = $(FINAL_SETTINGS) $(COMMON_SETTINGS) DONT_USE
+SETTINGS_final = $(FINAL_SETTINGS) $(COMMON_SETTINGS)
+SETTINGS_gds = KLAYOUT_TECH KLAYOUT_MAP TECH_LEF SC_LEF SRAM_LEF SC_GDS SRAM_GDS GDS_ALLOW_EMPTY
+SETTINGS_views = $(COMMON_SETTINGS)
+
+$(STAMPS)/cts.sha: $(BUILD_DIR)/3_place.odb
+$(STAMPS)/grt.sha: $(BUILD_DIR)/4_cts.odb
+$(STAMPS)/route.sha: $(BUILD_DIR)/5_1_grt.odb
+$(STAMPS)/extract.sha: $(BUILD_DIR)/5_route.odb
+$(STAMPS)/eco.sha: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route_slow.spef
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_3_eco.odb
+$(STAMPS)/gds.sha: $(BUILD_DIR)/6_final.odb
+$(STAMPS)/views.sha: $(BUILD_DIR)/6_final.odb $(FINAL_SDC)
+
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha
+	$(call run,4_cts,$(OPENROAD) flow/clock.tcl)
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(call run,5_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
+	$(call run,5_2_route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD_DIR)/5_route_slow.spef: $(STAMPS)/extract.sha
+	$(call run,5_2_extract,env EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl)
+$(BUILD_DIR)/5_route_fast.spef: $(BUILD_DIR)/5_route_slow.spef ;
+
+# The ECO reads the parasitics of the routed stage. A sign-off run's own files can stand in
+# for them with ECO_PARASITICS=build/signoff/izar_dsp/parasitics, named by corner.
+ECO_PARASITICS ?= $(BUILD_DIR)
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
+	$(call run,5_3_eco,env ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
+	$(call run,6_final,$(OPENROAD) flow/final.tcl)
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final_slow.spef \
+  $(BUILD_DIR)/6_final_fast.spef: $(BUILD_DIR)/6_final.odb ;
+
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
+	$(call run,6_gds,$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD_DIR)/6_final.def --top $(DESIGN) \
+	  --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
+	  --gds $(SC_GDS) $(SRAM_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@)
+
+# Views
+$(FINAL_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+VIEWS = $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib $(BUILD_DIR)/$(DESIGN).lef
+$(BUILD_DIR)/$(DESIGN)_slow.lib: $(STAMPS)/views.sha
+	$(call run,7_views_slow,env VIEW_CORNER=slow VIEW_SDC=$(FINAL_SDC) $(OPENROAD) flow/views.tcl)
+	$(call run,7_views_fast,env VIEW_CORNER=fast VIEW_SDC=$(FINAL_SDC) $(OPENROAD) flow/views.tcl)
+$(BUILD_DIR)/$(DESIGN)_fast.lib $(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(DESIGN)_slow.lib ;
+
+cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+views: $(VIEWS) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final_slow.spef
+
+# Sign-off of the whole block, then the project's own checks. Both run even when the first
+# fails, and either failure fails the target.
+signoff: views
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) || status=1; \
+	  if $(MAKE) -q own-checks > /dev/null 2>&1; [ $$? -ne 2 ]; then $(MAKE) own-checks || status=1; fi; \
+	  exit $$status
