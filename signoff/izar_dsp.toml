@@ -122,6 +122,7 @@ from_ns = "active_start_ns"
 to_ns = "active_end_ns"
 
 # Crossings with the top level's TopMetal2 straps at a 150 um pitch, from signoff/power_sources.tcl
+# on the layout of the fixed outline
 sources.VDD = [
   ["TopMetal1", 60.08, 37.50],
   ["TopMetal1", 120.08, 37.50],
@@ -148,6 +149,7 @@ sources.VDD = [
   ["TopMetal1", 1380.08, 37.50],
   ["TopMetal1", 1440.08, 37.50],
   ["TopMetal1", 1500.08, 37.50],
+  ["TopMetal1", 1560.08, 37.50],
   ["TopMetal1", 60.08, 187.50],
   ["TopMetal1", 120.08, 187.50],
   ["TopMetal1", 180.08, 187.50],
@@ -173,6 +175,7 @@ sources.VDD = [
   ["TopMetal1", 1380.08, 187.50],
   ["TopMetal1", 1440.08, 187.50],
   ["TopMetal1", 1500.08, 187.50],
+  ["TopMetal1", 1560.08, 187.50],
   ["TopMetal1", 60.08, 337.50],
   ["TopMetal1", 120.08, 337.50],
   ["TopMetal1", 180.08, 337.50],
@@ -198,6 +201,7 @@ sources.VDD = [
   ["TopMetal1", 1380.08, 337.50],
   ["TopMetal1", 1440.08, 337.50],
   ["TopMetal1", 1500.08, 337.50],
+  ["TopMetal1", 1560.08, 337.50],
   ["TopMetal1", 60.08, 487.50],
   ["TopMetal1", 120.08, 487.50],
   ["TopMetal1", 180.08, 487.50],
@@ -223,6 +227,7 @@ sources.VDD = [
   ["TopMetal1", 1380.08, 487.50],
   ["TopMetal1", 1440.08, 487.50],
   ["TopMetal1", 1500.08, 487.50],
+  ["TopMetal1", 1560.08, 487.50],
   ["TopMetal1", 60.08, 637.50],
   ["TopMetal1", 120.08, 637.50],
   ["TopMetal1", 180.08, 637.50],
@@ -248,6 +253,7 @@ sources.VDD = [
   ["TopMetal1", 1380.08, 637.50],
   ["TopMetal1", 1440.08, 637.50],
   ["TopMetal1", 1500.08, 637.50],
+  ["TopMetal1", 1560.08, 637.50],
   ["TopMetal1", 60.08, 787.50],
   ["TopMetal1", 120.08, 787.50],
   ["TopMetal1", 180.08, 787.50],
@@ -273,6 +279,7 @@ sources.VDD = [
   ["TopMetal1", 1380.08, 787.50],
   ["TopMetal1", 1440.08, 787.50],
   ["TopMetal1", 1500.08, 787.50],
+  ["TopMetal1", 1560.08, 787.50],
   ["TopMetal1", 60.08, 937.50],
   ["TopMetal1", 120.08, 937.50],
   ["TopMetal1", 180.08, 937.50],
@@ -298,6 +305,7 @@ sources.VDD = [
   ["TopMetal1", 1380.08, 937.50],
   ["TopMetal1", 1440.08, 937.50],
   ["TopMetal1", 1500.08, 937.50],
+  ["TopMetal1", 1560.08, 937.50],
   ["TopMetal1", 60.08, 1087.50],
   ["TopMetal1", 120.08, 1087.50],
   ["TopMetal1", 180.08, 1087.50],
@@ -323,6 +331,33 @@ sources.VDD = [
   ["TopMetal1", 1380.08, 1087.50],
   ["TopMetal1", 1440.08, 1087.50],
   ["TopMetal1", 1500.08, 1087.50],
+  ["TopMetal1", 1560.08, 1087.50],
+  ["TopMetal1", 60.08, 1237.50],
+  ["TopMetal1", 120.08, 1237.50],
+  ["TopMetal1", 180.08, 1237.50],
+  ["TopMetal1", 240.08, 1237.50],
+  ["TopMetal1", 300.08, 1237.50],
+  ["TopMetal1", 360.08, 1237.50],
+  ["TopMetal1", 420.08, 1237.50],
+  ["TopMetal1", 480.08, 1237.50],
+  ["TopMetal1", 540.08, 1237.50],
+  ["TopMetal1", 600.08, 1237.50],
+  ["TopMetal1", 660.08, 1237.50],
+  ["TopMetal1", 720.08, 1237.50],
+  ["TopMetal1", 780.08, 1237.50],
+  ["TopMetal1", 840.08, 1237.50],
+  ["TopMetal1", 900.08, 1237.50],
+  ["TopMetal1", 960.08, 1237.50],
+  ["TopMetal1", 1020.08, 1237.50],
+  ["TopMetal1", 1080.08, 1237.50],
+  ["TopMetal1", 1140.08, 1237.50],
+  ["TopMetal1", 1200.08, 1237.50],
+  ["TopMetal1", 1260.08, 1237.50],
+  ["TopMetal1", 1320.08, 1237.50],
+  ["TopMetal1", 1380.08, 1237.50],
+  ["TopMetal1", 1440.08, 1237.50],
+  ["TopMetal1", 1500.08, 1237.50],
+  ["TopMetal1", 1560.08, 1237.50],
 ]
 sources.VSS = [
   ["TopMetal1", 30.08, 112.50],
@@ -350,6 +385,8 @@ sources.VSS = [
   ["TopMetal1", 1350.08, 112.50],
   ["TopMetal1", 1410.08, 112.50],
   ["TopMetal1", 1470.08, 112.50],
+  ["TopMetal1", 1530.08, 112.50],
+  ["TopMetal1", 1590.08, 112.50],
   ["TopMetal1", 30.08, 262.50],
   ["TopMetal1", 90.08, 262.50],
   ["TopMetal1", 150.08, 262.50],
@@ -375,6 +412,8 @@ sources.VSS = [
   ["TopMetal1", 1350.08, 262.50],
   ["TopMetal1", 1410.08, 262.50],
   ["TopMetal1", 1470.08, 262.50],
+  ["TopMetal1", 1530.08, 262.50],
+  ["TopMetal1", 1590.08, 262.50],
   ["TopMetal1", 30.08, 412.50],
   ["TopMetal1", 90.08, 412.50],
   ["TopMetal1", 150.08, 412.50],
@@ -400,6 +439,8 @@ sources.VSS = [
   ["TopMetal1", 1350.08, 412.50],
   ["TopMetal1", 1410.08, 412.50],
   ["TopMetal1", 1470.08, 412.50],
+  ["TopMetal1", 1530.08, 412.50],
+  ["TopMetal1", 1590.08, 412.50],
   ["TopMetal1", 30.08, 562.50],
   ["TopMetal1", 90.08, 562.50],
   ["TopMetal1", 150.08, 562.50],
@@ -425,6 +466,8 @@ sources.VSS = [
   ["TopMetal1", 1350.08, 562.50],
   ["TopMetal1", 1410.08, 562.50],
   ["TopMetal1", 1470.08, 562.50],
+  ["TopMetal1", 1530.08, 562.50],
+  ["TopMetal1", 1590.08, 562.50],
   ["TopMetal1", 30.08, 712.50],
   ["TopMetal1", 90.08, 712.50],
   ["TopMetal1", 150.08, 712.50],
@@ -450,6 +493,8 @@ sources.VSS = [
   ["TopMetal1", 1350.08, 712.50],
   ["TopMetal1", 1410.08, 712.50],
   ["TopMetal1", 1470.08, 712.50],
+  ["TopMetal1", 1530.08, 712.50],
+  ["TopMetal1", 1590.08, 712.50],
   ["TopMetal1", 30.08, 862.50],
   ["TopMetal1", 90.08, 862.50],
   ["TopMetal1", 150.08, 862.50],
@@ -475,6 +520,8 @@ sources.VSS = [
   ["TopMetal1", 1350.08, 862.50],
   ["TopMetal1", 1410.08, 862.50],
   ["TopMetal1", 1470.08, 862.50],
+  ["TopMetal1", 1530.08, 862.50],
+  ["TopMetal1", 1590.08, 862.50],
   ["TopMetal1", 30.08, 1012.50],
   ["TopMetal1", 90.08, 1012.50],
   ["TopMetal1", 150.08, 1012.50],
@@ -500,6 +547,8 @@ sources.VSS = [
   ["TopMetal1", 1350.08, 1012.50],
   ["TopMetal1", 1410.08, 1012.50],
   ["TopMetal1", 1470.08, 1012.50],
+  ["TopMetal1", 1530.08, 1012.50],
+  ["TopMetal1", 1590.08, 1012.50],
   ["TopMetal1", 30.08, 1162.50],
   ["TopMetal1", 90.08, 1162.50],
   ["TopMetal1", 150.08, 1162.50],
@@ -525,4 +574,6 @@ sources.VSS = [
   ["TopMetal1", 1350.08, 1162.50],
   ["TopMetal1", 1410.08, 1162.50],
   ["TopMetal1", 1470.08, 1162.50],
+  ["TopMetal1", 1530.08, 1162.50],
+  ["TopMetal1", 1590.08, 1162.50],
 ]

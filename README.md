@@ -9,31 +9,43 @@ two 32-bit valid/ready sample streams. The host loads and debugs it over a
 banks interleaved by word. `core_clk` runs at 118 MHz and `bus_clk` at
 59 MHz from the same source.
 
-![Placed layout](runs/izar_dsp_place.png)
+![Routed layout](runs/izar_dsp_final.png)
 
-**Status: not signed off.** The design is placed at full size on its designed
-floorplan. Placed setup timing is still negative (see below), and the clock
-tree, routing and full sign-off run are in progress.
+**Status: not signed off.** The frozen RTL (commit 6341786) has been taken
+through the clock tree, routing and GDS at the fixed outline, and a full
+sign-off run has reported on every check. It passes DRC, LVS, routing,
+antenna, grid, static IR drop, equivalence, gate-level simulation, power,
+crossings, coverage and mutants. Setup at the slow corner, slew and
+capacitance, and one bus_clk port skew are still open, and are listed with
+their figures in `signoff/pending`.
 
 ## Targets and measured results
 
+The run named `first full pass` is the sign-off run on the layout of the
+frozen RTL 6341786 with the back end of commit 532b38f, recorded in
+`runs/signoff_first_full.rst`.
+
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Logic cells (buffers and ties aside) | about 31,000 planned | 28,675 with `SAMPLE_FIFO_DEPTH` = 32 | e841bcf, synthesis |
-| FIR cycles per output sample | at most 38 | 37.62, with host reads at the fastest allowed rate | e841bcf, bench `workload` |
-| Branch to target issue | at most 5 cycles | 4 | e841bcf, bench `branches` |
-| Dependent MAC stalls | 0 | 0 | e841bcf, bench `mac` |
-| Setup at slow corner, 5% OCV, core_clk 8.474 ns | WNS >= 0 | -1.336 ns, TNS -168.5 ns at placement | 818a9f0, `make place` |
-| Setup, bus_clk 16.948 ns | WNS >= 0 | 0 violations at placement | 818a9f0, `make place` |
-| Utilization at placement, 1.3:1 outline | 53% | 53.4%, aspect 1.296 | 818a9f0, `make place` |
-| Gated flops | at least 90% | 98.7% | 818a9f0, own check on placement |
-| Idle power over workload power (cells) | at most 15% | 2.8% (estimate, placement parasitics, typical corner) | 818a9f0, own check on placement |
-| Clock insertion delay, skew | 2.7 ns, 0.6 ns | not measured on a built tree yet | |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Hold at slow and fast | met | not measured on a built tree yet | |
-| DRC, LVS | clean | not run yet | |
+| Logic cells (buffers and ties aside) | about 31,000 planned, corrected to 27,400 | 27,392 with `SAMPLE_FIFO_DEPTH` = 32 | 6341786, first full pass |
+| FIR cycles per output sample | at most 38 | 37.62, with host reads at the fastest allowed rate | 6341786, first full pass (bench `workload`) |
+| Branch to target issue | at most 5 cycles | 4 | 6341786, first full pass (bench `branches`) |
+| Dependent MAC stalls | 0 | 0 | 6341786, first full pass (bench `mac`) |
+| Setup at placement, slow corner, 5% OCV | within 5% of the period (-0.42 ns) | WNS -0.187 ns, TNS -2.62 ns | 6341786, `make place` (`runs/rtl_timing_closure.rst`) |
+| Setup, routed, slow corner, core_clk 8.474 ns | WNS >= 0 | **-1.149 ns**, 291 endpoints (open) | first full pass |
+| Hold, slow and fast corners | >= 0 | +0.047 ns worst (fast) | first full pass |
+| Utilization at placement, 1.3:1 | 53% | 53.0% on a 1590.24 x 1224.72 um core | 6341786, own check |
+| Die area | | 2.009 mm2 (1610.40 x 1247.40 um) | 5335433 |
+| Clock insertion delay | at most 2.7 ns | core_clk 2.48 ns; **bus_clk 2.89 ns** at slow (open) | first full pass, own check |
+| Clock skew per domain | at most 0.6 ns | core_clk 0.58 ns; **bus_clk 0.81 ns** at slow (open) | first full pass, own check |
+| Gated flops | at least 90% | 98.7% | first full pass, own check |
+| Idle power over workload power (cells) | at most 15% | 9.9% (typical corner, extracted parasitics) | first full pass, own check |
+| Static IR drop | at most 3% per rail | VDD 0.04%, VSS 0.24% (typical corner, workload power, 150 um TopMetal2 feed grid) | first full pass |
+| DRC, LVS | clean | clean | first full pass |
+| Slew and capacitance | Liberty and SDC limits | **39 pins over slew, 4 over capacitance** (open) | first full pass |
 
-The design is flat, so its sign-off timing is flat timing.
+The design is flat, so its sign-off timing is flat timing. The RTL was frozen
+at commit 6341786, and the outline is fixed from then on.
 
 ## Layout of the repository
 
@@ -63,6 +75,7 @@ database, and the floorplan check with its bad input. `.ci/run` calls it.
 | Command | Result |
 |---|---|
 | `make place` | synthesis, floorplan, grid, placement with scan chains |
+| `make route`, `make final` | clock tree, routing, ECO, GDS and hand-off views |
 | `make own-checks` | the project's own checks on `build/izar_dsp/` |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff` and the own checks |
 | `make vectors` | regenerates the test vectors from the model |
