@@ -45,6 +45,56 @@ def streams_input(generator):
     return [generator.getrandbits(32) for _ in range(36)]
 
 
+def random_half(generator):
+    """A Q15 operand, often small so that its product leaves long runs of equal bits."""
+    if generator.random() < 0.5:
+        limit = 1 << generator.randint(0, 14)
+        return generator.randint(-limit, limit - 1) & 0xFFFF
+    return generator.getrandbits(16)
+
+
+def small_offset(generator):
+    limit = 1 << generator.randint(0, 12)
+    return generator.randint(-limit, limit)
+
+
+def seed_word(value):
+    return max(-(1 << 31), min((1 << 31) - 1, value)) & 0xFFFFFFFF
+
+
+def mac_carry_input(generator):
+    """Seeds and operand pairs of tests/cases/mac_carry.s, four words a round.
+
+    Each seed is chosen from the product of its lane, so that the sum crosses
+    zero (first two loops) or the 40-bit wrap (third loop), and the carry runs
+    through every bit between the offset and the top. The chained loop starts
+    near zero.
+    """
+    rounds = 12
+    words = []
+    for section in range(4):
+        for _ in range(rounds):
+            x = [random_half(generator), random_half(generator)]
+            y = [random_half(generator), random_half(generator)]
+            products = [izar_model.product(x[lane], y[lane]) for lane in range(2)]
+            seeds = []
+            for lane in range(2):
+                if section == 0:
+                    seeds.append(-products[lane] + small_offset(generator))
+                elif section == 1:
+                    seeds.append(products[lane] + small_offset(generator))
+                elif section == 2:
+                    change = products[lane] if lane == 0 else -products[lane]
+                    target = (1 << 39) if change >= 0 else -(1 << 39)
+                    seeds.append((target + small_offset(generator) - change) >> 8)
+                else:
+                    seeds.append(small_offset(generator) if generator.random() < 0.7
+                                 else izar_model.signed(generator.getrandbits(32), 32))
+            words += [seed_word(seeds[0]), seed_word(seeds[1]),
+                      (x[1] << 16) | x[0], (y[1] << 16) | y[0]]
+    return words
+
+
 def no_input(generator):
     return []
 
@@ -55,8 +105,10 @@ PROGRAMS = [
     ("filterbank", filterbank_input),
     ("branches", no_input),
     ("mac_chain", no_input),
+    ("mac_carry", mac_carry_input),
     ("addressing", no_input),
     ("loops", no_input),
+    ("loop_counts", no_input),
     ("alu", no_input),
     ("streams", streams_input),
     ("illegal", no_input),

@@ -236,11 +236,15 @@ module izar_dsp_tb;
   int          in_valid_percent = 100;
 
   bit          in_taken = 0;
+  longint      in_cycles [0:STREAM_WORDS-1];
 
   always @(posedge core_clk) begin
     in_taken <= sample_in_valid && sample_in_ready;
-    if (sample_in_valid && sample_in_ready)
+    if (sample_in_valid && sample_in_ready) begin
+      if (in_sent < STREAM_WORDS)
+        in_cycles[in_sent] <= cycle;
       in_sent <= in_sent + 1;
+    end
   end
 
   // A word stays offered until it is taken, and a new one may follow in the next cycle.

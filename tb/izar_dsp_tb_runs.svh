@@ -245,10 +245,312 @@
     $display("branches: %0d branches of the model program measured", pairs);
   endtask
 
+  // Branch conditions on a register that each kind of instruction writes just before the
+  // branch, one instruction before it or long before it, with values at the edges of zero and sign
+  localparam int CONDITION_CASES = 120;
+  localparam int CONDITION_SLOTS = 256;
+
+  function automatic bit condition_holds(int condition, logic [31:0] value);
+    case (condition)
+      1: return value == 0;
+      2: return value != 0;
+      3: return $signed(value) < 0;
+      4: return $signed(value) >= 0;
+      5: return $signed(value) > 0;
+      default: return $signed(value) <= 0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] edge_word();
+    case (random_below(9))
+      0, 1: return 32'h0000_0000;
+      2: return 32'h0000_0001;
+      3: return 32'hFFFF_FFFF;
+      4: return 32'h8000_0000;
+      5: return 32'h0001_0000;
+      6: return 32'h7FFF_FFFF;
+      7: return 32'h0000_8000;
+      default: return 32'd1 << random_below(32);
+    endcase
+  endfunction
+
+  function automatic logic [15:0] edge_half();
+    case (random_below(6))
+      0, 1: return 16'h0000;
+      2: return 16'h0001;
+      3: return 16'h8000;
+      4: return 16'hFFFF;
+      default: return 16'd1 << random_below(16);
+    endcase
+  endfunction
+
+  task automatic set_register(int rd, logic [31:0] value);
+    put32(movi(rd, value[15:0]));
+    put32(movhi(rd, value[31:16]));
+  endtask
+
+  task automatic branch_conditions_code(output int outputs);
+    logic [15:0] halves [0:1][0:2047];
+    logic [31:0] value;
+    logic [15:0] half;
+    int inputs = 0;
+    int kind;
+    int rc;
+    int marker;
+    int source;
+    int condition;
+    int memory;
+    int address;
+    int load_kind;
+    int target;
+    int taken = 0;
+
+    for (int m = 0; m < 2; m++)
+      for (int a = 0; a < 2048; a++)
+        halves[m][a] = 16'(random_below(65536));
+
+    for (int index = 0; index < CONDITION_CASES; index++) begin
+      kind = random_below(12);
+      rc = random_below(kind == 8 || kind == 9 ? 8 : 16);
+      marker = rc == 11 ? 12 : 11;
+      source = rc == 9 ? 10 : 9;
+      condition = 1 + random_below(6);
+      memory = random_below(2);
+      address = CONDITION_SLOTS + 4 * index;
+      put32(movi(marker, 2 * index));
+
+      // the last instruction here writes Rc
+      case (kind)
+        0: begin
+          value = edge_word();
+          set_register(rc, value);
+        end
+        1: begin
+          value = edge_word();
+          set_register(source, value);
+          put16(alu(0, rc, source));
+        end
+        2: begin
+          value = edge_word();
+          set_register(source, value);
+          put32(movi(rc, 0));
+          put16(alu(1, rc, source));
+        end
+        3: begin
+          value = edge_word();
+          set_register(source, -value);
+          put16(alu(11, rc, source));
+        end
+        4, 5: begin
+          value = edge_word();
+          address += random_below(2);
+          {halves[memory][address + 1], halves[memory][address]} = value;
+          put32(seta(memory, 0, 1, address));
+          put16(load_store_short(memory, 0, 1, rc));
+        end
+        6, 7: begin
+          half = edge_half();
+          address += random_below(4);
+          halves[memory][address] = half;
+          value = {{16{half[15]}}, half};
+          put32(seta(memory, 0, 1, address));
+          put16(load_store_short(memory, 1, 1, rc));
+        end
+        8, 9: begin
+          load_kind = 1 + random_below(2);
+          if (load_kind == 1) begin
+            value = edge_word();
+            address += random_below(2);
+            {halves[memory][address + 1], halves[memory][address]} = value;
+          end else begin
+            half = edge_half();
+            address += random_below(4);
+            halves[memory][address] = half;
+            value = {{16{half[15]}}, half};
+          end
+          put32(seta(memory, 0, 1, address));
+          if (memory == 0)
+            put32(dual_move(move(load_kind, 1, rc), move(0, 0, 0)));
+          else
+            put32(dual_move(move(0, 0, 0), move(load_kind, 1, rc)));
+        end
+        10: begin
+          value = edge_word();
+          in_words[inputs] = value;
+          inputs++;
+          put16(in_reg(rc));
+        end
+        default: begin
+          value = edge_word();
+          set_register(source, value);
+          put16(accumulate(5, 0, 0, source));
+          put16(round_to(rc, 0, 0));
+        end
+      endcase
+
+      // distance from the write to the branch: next, one between, or stored
+      case (random_below(3))
+        0: ;
+        1: put16(nop());
+        default: begin
+          put16(nop());
+          put16(nop());
+          put16(nop());
+        end
+      endcase
+
+      target = code_size + 5;
+      put32(branch(condition, rc, target));
+      put16(nop());
+      put16(nop());
+      put16(addq(marker, 1));
+      put16(out_reg(marker));
+      expect_word(index, 32'(2 * index + (condition_holds(condition, value) ? 0 : 1)));
+      taken += int'(condition_holds(condition, value));
+    end
+    put16(halt());
+    if (code_size > 2000)
+      stop_now($sformatf("branch conditions: %0d halfwords of code do not fit", code_size));
+
+    for (int m = 0; m < 2; m++)
+      for (int w = CONDITION_SLOTS / 2; w < (CONDITION_SLOTS + 4 * CONDITION_CASES) / 2 + 2; w++)
+        write_ok((m == 1 ? Y_BASE : X_BASE) + 16'(4 * w), {halves[m][2 * w + 1], halves[m][2 * w]});
+    in_total = inputs;
+    outputs = CONDITION_CASES;
+    $display("branch conditions: %0d taken of %0d, %0d on input words", taken, CONDITION_CASES, inputs);
+  endtask
+
+  // Zero flags bit by bit: each value has a single bit set, so a compare that misses one bit
+  // takes a BRNE wrongly. The branch follows the write at once and skips an ADDQ that counts
+  // the misses in R2 (register results) and R3 (loads), and R4 counts real zeros.
+  localparam int FLAG_HALVES = 64;
+  localparam int FLAG_TABLE  = 1024;
+
+  task automatic flag_case(logic [15:0] write_code [0:1], int words, int counter);
+    for (int i = 0; i < words; i++)
+      put16(write_code[i]);
+    put32(branch(2, 1, code_size + 5));
+    put16(nop());
+    put16(nop());
+    put16(addq(counter, 1));
+  endtask
+
+  task automatic flag_sweep_code(output int outputs);
+    logic [15:0] write_code [0:1];
+    logic [15:0] table_half [0:FLAG_HALVES-1];
+    logic [31:0] value;
+
+    // register results: MOVHI writes last
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      value = 32'd1 << bit_index;
+      put32(movi(1, value[15:0]));
+      write_code[0] = movhi(1, value[31:16]) >> 16;
+      write_code[1] = movhi(1, value[31:16]);
+      flag_case(write_code, 2, 2);
+    end
+
+    // 16-bit loads of halfword k with bit k / 4 set, so that every bit of each halfword
+    // position of both banks is seen alone
+    for (int k = 0; k < FLAG_HALVES; k++)
+      table_half[k] = 16'd1 << (k / 4);
+    for (int memory = 0; memory < 2; memory++) begin
+      put32(seta(memory, 0, 1, FLAG_TABLE));
+      put32(seta(memory, 1, 1, 1));
+      write_code[0] = load_store_short(memory, 1, 1, 1);
+      for (int k = 0; k < FLAG_HALVES; k++)
+        flag_case(write_code, 1, 3);
+      for (int k = 0; k < FLAG_HALVES / 2; k++)
+        write_ok((memory == 1 ? Y_BASE : X_BASE) + 16'(FLAG_TABLE * 2 + 4 * k), {table_half[2 * k + 1], table_half[2 * k]});
+    end
+
+    // zeros from both kinds, and a 32-bit load whose halves are zero at both alignments
+    for (int memory = 0; memory < 2; memory++) begin
+      write_ok((memory == 1 ? Y_BASE : X_BASE) + 16'(FLAG_TABLE * 2 + 4 * FLAG_HALVES), 32'h0);
+      write_ok((memory == 1 ? Y_BASE : X_BASE) + 16'(FLAG_TABLE * 2 + 4 * FLAG_HALVES + 4), 32'h0);
+      put32(seta(memory, 0, 1, FLAG_TABLE + 2 * FLAG_HALVES));
+      write_code[0] = load_store_short(memory, 0, 1, 1);
+      flag_case(write_code, 1, 4);
+      flag_case(write_code, 1, 4);
+    end
+    put32(movi(1, 0));
+    flag_case(write_code, 0, 4);
+    put16(out_reg(2));
+    put16(out_reg(3));
+    put16(out_reg(4));
+    put16(halt());
+
+    expect_word(0, 0);
+    expect_word(1, 0);
+    expect_word(2, 5);
+    outputs = 3;
+  endtask
+
+  // The zero flag that each register keeps, written by the ALU and by loads from X and Y, zero
+  // and not zero, and read by a branch three instructions later. Register r + 1 holds the
+  // case number, which the branch leaves alone when it is taken.
+  localparam int FLAG_STORE = 1536;
+
+  task automatic stored_flags_code(output int outputs);
+    logic [31:0] value;
+    int marker;
+    int cases = 0;
+    int loads [0:1];
+
+    for (int memory = 0; memory < 2; memory++) begin
+      put32(seta(memory, 0, 2, FLAG_STORE));
+      put32(seta(memory, 1, 2, 2));
+      loads[memory] = 0;
+    end
+
+    for (int r = 0; r < 16; r++) begin
+      marker = (r + 1) % 16;
+      for (int writer = 0; writer < 3; writer++) begin
+        for (int zero = 0; zero < 2; zero++) begin
+          value = zero == 1 ? 32'd0 : 32'd1 << ((5 * r + 11 * writer) % 32);
+          put32(movi(marker, cases));
+          if (writer == 0) begin
+            set_register(r, value);
+          end else begin
+            write_ok((writer == 2 ? Y_BASE : X_BASE) + 16'(2 * FLAG_STORE + 4 * loads[writer - 1]), value);
+            loads[writer - 1]++;
+            put16(load_store_short(writer - 1, 0, 2, r));
+          end
+          put16(nop());
+          put16(nop());
+          put16(nop());
+          put32(branch(zero == 1 ? 1 : 2, r, code_size + 5));
+          put16(nop());
+          put16(nop());
+          put16(addq(marker, 1));
+          put16(out_reg(marker));
+          expect_word(cases, 32'(cases));
+          cases++;
+        end
+      end
+    end
+    put16(halt());
+    outputs = cases;
+  endtask
+
   task automatic run_branches();
     int worst;
     int events_before;
+    int outputs;
     run_branch_timing(worst);
+
+    // branch conditions and zero flags, one generated program each
+    for (int part = 0; part < 3; part++) begin
+      streams_clear();
+      apply_resets(1, 0, RESET_MIN_CYCLES);
+      code_clear();
+      case (part)
+        0: branch_conditions_code(outputs);
+        1: flag_sweep_code(outputs);
+        default: stored_flags_code(outputs);
+      endcase
+      run_code(part == 0 ? "branch conditions" : part == 1 ? "zero flags" : "stored zero flags", outputs,
+               code_size, 32'h1);
+    end
     start_model_program("branches", events_before);
     wait_program_end("branches", 100000);
     check_final_state("branches", events_before);
@@ -268,6 +570,11 @@
 
   function automatic logic [31:0] mac_dual(int op0, int acc0, int op1, int acc1, int rx, int ry);
     return {2'b11, 2'(op0), 2'(acc0), 2'(op1), 2'(acc1), 4'(rx), 4'(ry), 7'd0, 7'd0};
+  endfunction
+
+  // INX with modify 0 none, 1 post +M, 2 post +k, 3 pre +k
+  function automatic logic [31:0] inx(int memory, int pointer, int modify, int offset);
+    return {1'b1, 1'b0, 4'd11, 1'(memory), 2'd0, 2'(pointer), 4'd0, 2'(modify), 4'd0, 11'(offset)};
   endfunction
 
   function automatic logic [31:0] outr(int acc, int shift);
@@ -355,6 +662,139 @@
     worst = stalls[0] > stalls[1] ? stalls[0] : stalls[1];
   endtask
 
+  // Nested loops with short bodies of random length and alignment, so that the two ends often
+  // fall in one fetch pair. Each LOOP costs three cycles to its top and every other instruction
+  // one, so a pair with an outer count n, an inner count m, an inner body of b and an outer tail
+  // of c instructions takes 3 + n * (3 + m * b + c) cycles.
+  localparam int LOOP_CASES  = 40;
+  localparam int ISSUE_COUNT = 400;
+
+  int loop_expected [0:LOOP_CASES-1];
+
+  task automatic loop_timing_code();
+    int outer_count;
+    int inner_count;
+    int body;
+    int tail;
+    int outer_loop;
+    int inner_loop;
+
+    for (int i = 0; i < LOOP_CASES; i++) begin
+      for (int pad = random_below(3); pad > 0; pad--)
+        put16(nop());
+      outer_count = 1 + random_below(4);
+      inner_count = random_below(5);
+      body = 1 + random_below(3);
+      tail = 1 + random_below(3);
+      put16(event_pulse());
+      outer_loop = code_size;
+      put32(32'h0);
+      inner_loop = code_size;
+      put32(32'h0);
+      for (int j = 0; j < body; j++)
+        if (chance(40))
+          put32(movi(9, j));
+        else
+          put16(nop());
+      code[inner_loop] = loop_count(inner_count, code_size) >> 16;
+      code[inner_loop + 1] = 16'(loop_count(inner_count, code_size));
+      for (int j = 0; j < tail; j++)
+        if (chance(40))
+          put32(movi(10, j));
+        else
+          put16(nop());
+      code[outer_loop] = loop_count(outer_count, code_size) >> 16;
+      code[outer_loop + 1] = 16'(loop_count(outer_count, code_size));
+      put16(event_pulse());
+      loop_expected[i] = 1 + 3 + outer_count * (3 + (inner_count > 1 ? inner_count : 1) * body + tail);
+    end
+    put16(halt());
+  endtask
+
+  task automatic loop_timing_check(int first_event);
+    int seen;
+    if (event_count - first_event != 2 * LOOP_CASES)
+      stop_now($sformatf("loop timing: %0d EVENT pulses, expected %0d", event_count - first_event, 2 * LOOP_CASES));
+    for (int i = 0; i < LOOP_CASES; i++) begin
+      seen = int'(event_cycles[first_event + 2 * i + 1] - event_cycles[first_event + 2 * i]);
+      if (seen != loop_expected[i])
+        error($sformatf("loop timing: nested pair %0d took %0d cycles, expected %0d", i, seen, loop_expected[i]));
+    end
+    $display("loop timing: %0d nested loop pairs timed", LOOP_CASES);
+  endtask
+
+  // Straight-line code of 16- and 32-bit instructions in random order and alignment issues one
+  // instruction a cycle from the first one after RUN on, since outside taken branches no fetch
+  // stall is specified. No instruction reads or rewrites a register that the one before it wrote.
+  task automatic issue_timing_code();
+    int previous = 0;
+    int rd;
+    int rs;
+    int k;
+    int run_left = 0;
+    bit run_long = 0;
+    logic [31:0] values [0:8];
+
+    for (int r = 0; r <= 8; r++)
+      values[r] = 0;
+    put16(event_pulse());
+    for (int i = 0; i < ISSUE_COUNT; i++) begin
+      do
+        rd = 1 + random_below(8);
+      while (rd == previous);
+      do
+        rs = 1 + random_below(8);
+      while (rs == previous);
+      k = random_below(65536);
+
+      // runs of one length, so that every mix of lengths meets every phase of the buffer
+      if (run_left == 0) begin
+        run_long = !run_long;
+        run_left = 1 + random_below(run_long ? 8 : 3);
+      end
+      run_left--;
+      case (run_long ? 3 + random_below(2) : random_below(3))
+        0: begin
+          put16(nop());
+          rd = 0;
+        end
+        1: begin
+          put16(addq(rd, k));
+          values[rd] = values[rd] + 32'($signed(8'(k)));
+        end
+        2: begin
+          put16(alu(0, rd, rs));
+          values[rd] = values[rs];
+        end
+        3: begin
+          put32(movi(rd, k));
+          values[rd] = 32'($signed(16'(k)));
+        end
+        default: begin
+          put32(addi(rd, rs, k));
+          values[rd] = values[rs] + 32'($signed(16'(k)));
+        end
+      endcase
+      previous = rd;
+    end
+    put16(event_pulse());
+    for (int r = 1; r <= 8; r++) begin
+      put16(out_reg(r));
+      expect_word(r - 1, values[r]);
+    end
+    put16(halt());
+  endtask
+
+  task automatic issue_timing_check(int first_event);
+    int lost;
+    if (event_count - first_event != 2)
+      stop_now($sformatf("straight-line issue: %0d EVENT pulses, expected 2", event_count - first_event));
+    lost = int'(event_cycles[first_event + 1] - event_cycles[first_event]) - (ISSUE_COUNT + 1);
+    $display("straight-line issue: %0d cycles lost in %0d instructions", lost, ISSUE_COUNT);
+    if (lost != 0)
+      error($sformatf("straight-line issue: %0d cycles lost in %0d instructions of mixed length", lost, ISSUE_COUNT));
+  endtask
+
   // Pairs of instructions between two EVENTs, each with the cycles that the interlock table of
   // the specification makes the second one lose.
   task automatic run_interlock_timing();
@@ -368,6 +808,10 @@
       put32(movi(r, 16'h0100 * r + 16'h0011));
     for (int a = 0; a < 4; a++)
       put16(accumulate(5, a, 0, a + 1));
+    for (int memory = 0; memory < 2; memory++) begin
+      put32(seta(memory, 0, 3, 700));
+      put32(seta(memory, 1, 3, 1));
+    end
     put16(nop());
     put16(nop());
 
@@ -393,6 +837,10 @@
     `INTERLOCK_CASE(put32(mac_single(1, 1, 1, 0, 2, 0)), put16(accumulate(2, 2, 3, 0)), 0)
     `INTERLOCK_CASE(put16(addq(3, 1)), put16(accumulate(5, 1, 0, 3)), 1)
     `INTERLOCK_CASE(put32(mac_single(1, 2, 1, 0, 2, 0)), put16(accumulate(0, 2, 0, 0)), 0)
+    `INTERLOCK_CASE(put16(addq(0, 1)), put32(inx(0, 3, 1, 0)), 0)
+    `INTERLOCK_CASE(put16(addq(0, 1)), put32(inx(1, 3, 1, 0)), 0)
+    `INTERLOCK_CASE(put32(movi(0, 0)), put32(inx(0, 3, 1, 0)), 0)
+    `INTERLOCK_CASE(put32(movi(0, 0)), put32(inx(1, 3, 1, 0)), 0)
     `undef INTERLOCK_CASE
 
     put16(event_pulse());
@@ -403,6 +851,11 @@
     code_load();
     expect_outputs(2);
     out_checking = 0;
+    in_words[0] = 32'hAAAA_1234;
+    in_words[1] = 32'h1111_4321;
+    in_words[2] = 32'h5555_8765;
+    in_words[3] = 32'h2222_F00F;
+    in_total = 4;
     first_event = event_count;
     code_start(0);
     wait_irq_halt(5000, "interlocks");
@@ -414,6 +867,8 @@
       if (seen != lost[i])
         error($sformatf("interlock case %0d lost %0d cycles, the specification gives %0d", i, seen, lost[i]));
     end
+    read_expect(X_BASE + 16'd1400, 32'h8765_1234, "INX into X");
+    read_expect(Y_BASE + 16'd1400, 32'hF00F_4321, "INX into Y");
     $display("interlocks: %0d instruction pairs timed", cases);
   endtask
 
@@ -439,8 +894,26 @@
   task automatic run_mac();
     int worst;
     int events_before;
+    int first_event;
     run_mac_timing(worst);
     run_interlock_timing();
+
+    // issue timing of straight-line code and of nested loops
+    for (int part = 0; part < 2; part++) begin
+      streams_clear();
+      apply_resets(1, 0, RESET_MIN_CYCLES);
+      code_clear();
+      if (part == 0)
+        issue_timing_code();
+      else
+        loop_timing_code();
+      first_event = event_count;
+      run_code(part == 0 ? "straight-line issue" : "loop timing", part == 0 ? 8 : 0, code_size, 32'h1);
+      if (part == 0)
+        issue_timing_check(first_event);
+      else
+        loop_timing_check(first_event);
+    end
     start_model_program("mac_chain", events_before);
     wait_program_end("mac_chain", 100000);
     check_final_state("mac_chain", events_before);
@@ -603,6 +1076,238 @@
 
     run_code("loads", outputs, code_size, 32'h1);
     read_expect(Y_BASE + 16'd180, {y_half(91), x_half(80)}, "ST16 move of the register before the load");
+  endtask
+
+  function automatic logic [31:0] addi(int rd, int rs, int k);
+    return {1'b1, 1'b0, 4'd2, 2'd0, 4'(rd), 4'(rs), 16'(k)};
+  endfunction
+
+  // Every register read through each of the four read ports (OUT, ADDI, X store and Y store
+  // data), once with a pattern and once with its complement, so that every bit is seen at
+  // both levels.
+  logic [31:0] port_values [0:1][0:15];
+
+  task automatic register_ports_code(output int outputs);
+    logic [31:0] pattern;
+
+    outputs = 0;
+    for (int memory = 0; memory < 2; memory++) begin
+      put32(seta(memory, 0, 0, 128));
+      put32(seta(memory, 1, 0, 2));
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int r = 0; r < 16; r++) begin
+        pattern = {16'(r * 16'h1111), 16'hA5C3 ^ 16'(r << 4)};
+        port_values[pass][r] = pass == 0 ? pattern : ~pattern;
+        set_register(r, port_values[pass][r]);
+      end
+      for (int r = 0; r < 16; r++) begin
+        put16(out_reg(r));
+        put32(load_store(0, 2, 0, r, 1, 0));
+        put32(load_store(1, 2, 0, r, 1, 0));
+        expect_word(outputs, port_values[pass][r]);
+        outputs++;
+      end
+      for (int r = 0; r < 16; r++) begin
+        put32(addi(r, r, 1));
+        put16(out_reg(r));
+        expect_word(outputs, port_values[pass][r] + 1);
+        outputs++;
+      end
+    end
+    put16(halt());
+  endtask
+
+  task automatic register_ports_check();
+    for (int pass = 0; pass < 2; pass++)
+      for (int r = 0; r < 16; r++) begin
+        read_expect(X_BASE + 16'(256 + 64 * pass + 4 * r), port_values[pass][r], "register stored to X");
+        read_expect(Y_BASE + 16'(256 + 64 * pass + 4 * r), port_values[pass][r], "register stored to Y");
+      end
+  endtask
+
+  function automatic logic [31:0] saturate_sum(logic [31:0] a, logic [31:0] b, bit subtract);
+    logic signed [32:0] wide;
+    wide = subtract ? 33'($signed(a)) - 33'($signed(b)) : 33'($signed(a)) + 33'($signed(b));
+    if (wide > 33'sh0_7FFF_FFFF)
+      return 32'h7FFF_FFFF;
+    if (wide < -33'sh0_8000_0000)
+      return 32'h8000_0000;
+    return wide[31:0];
+  endfunction
+
+  // Random adds and subtracts of the ALU, with operands whose carries run far
+  task automatic arithmetic_code(output int outputs);
+    logic [31:0] registers [1:6];
+    int rd;
+    int rs;
+    int k;
+
+    outputs = 0;
+    for (int i = 0; i < 160; i++) begin
+      if (i % 6 == 0) begin
+        for (int r = 1; r <= 6; r++) begin
+          case (random_below(4))
+            0: registers[r] = 32'hFFFF_FFFF >> random_below(32);
+            1: registers[r] = ~(32'hFFFF_FFFF >> random_below(32));
+            default: registers[r] = {16'(random_below(65536)), 16'(random_below(65536))};
+          endcase
+          set_register(r, registers[r]);
+        end
+      end
+      rd = 1 + random_below(6);
+      rs = 1 + random_below(6);
+      k = random_below(65536);
+      case (random_below(7))
+        0: begin
+          put16(alu(1, rd, rs));
+          registers[rd] = registers[rd] + registers[rs];
+        end
+        1: begin
+          put16(alu(2, rd, rs));
+          registers[rd] = registers[rd] - registers[rs];
+        end
+        2: begin
+          put16(alu(9, rd, rs));
+          registers[rd] = saturate_sum(registers[rd], registers[rs], 0);
+        end
+        3: begin
+          put16(alu(10, rd, rs));
+          registers[rd] = saturate_sum(registers[rd], registers[rs], 1);
+        end
+        4: begin
+          put16(alu(11, rd, rs));
+          registers[rd] = -registers[rs];
+        end
+        5: begin
+          put32(addi(rd, rs, k));
+          registers[rd] = registers[rs] + 32'($signed(16'(k)));
+        end
+        default: begin
+          put16(addq(rd, k));
+          registers[rd] = registers[rd] + 32'($signed(8'(k)));
+        end
+      endcase
+      put16(out_reg(rd));
+      expect_word(outputs, registers[rd]);
+      outputs++;
+    end
+    put16(halt());
+  endtask
+
+  // Modulo, bit-reversed and post-modify stepping on every pointer set of both address units.
+  // B and L are set in both orders, since the unit keeps B + L - 1 from whichever comes last.
+  function automatic int modulo_step(int index, int step, int base, int length);
+    int result;
+    result = index + step;
+    if (result >= base + length)
+      result -= length;
+    else if (result < base)
+      result += length;
+    return result;
+  endfunction
+
+  function automatic int bit_reverse_step(int index, int step, int length);
+    int bits = $clog2(length);
+    int mask = length - 1;
+    int low = 0;
+    int sum;
+    for (int i = 0; i < bits; i++) begin
+      if ((index & (1 << i)) != 0)
+        low |= 1 << (bits - 1 - i);
+      if ((step & (1 << i)) != 0)
+        low += 1 << (bits - 1 - i);
+    end
+    sum = 0;
+    for (int i = 0; i < bits; i++)
+      if ((low & (1 << i)) != 0)
+        sum |= 1 << (bits - 1 - i);
+    return (index & ~mask & 16'h7FF) | sum;
+  endfunction
+
+  task automatic pointer_sets_code(output int outputs);
+    int base;
+    int length;
+    int modifier;
+    int index;
+    int step;
+
+    outputs = 0;
+    load_patterns(0, 320);
+    for (int memory = 0; memory < 2; memory++) begin
+      for (int pointer = 0; pointer < 4; pointer++) begin
+        base = 16 + 120 * pointer + 8 * memory;
+        length = 20 + 6 * pointer + memory;
+        modifier = 7 + pointer;
+        if ((memory + pointer) % 2 == 0) begin
+          put32(seta(memory, 3, pointer, base));
+          put32(seta(memory, 2, pointer, length));
+        end else begin
+          put32(seta(memory, 2, pointer, length));
+          put32(seta(memory, 3, pointer, base));
+        end
+        put32(seta(memory, 4, pointer, 1));
+        put32(seta(memory, 1, pointer, modifier));
+        index = base + length - 3;
+        put32(seta(memory, 0, pointer, index));
+
+        // five steps by M across the top, two by k across the bottom
+        for (int i = 0; i < 7; i++) begin
+          step = i < 5 ? modifier : -(length - 2);
+          if (i < 5)
+            put16(load_store_short(memory, 1, pointer, 1 + i));
+          else
+            put32(load_store(memory, 1, pointer, 1 + i, 2, step));
+          expect_word(outputs + i, memory_half(memory, index));
+          index = modulo_step(index, step, base, length);
+        end
+        for (int i = 0; i < 7; i++)
+          put16(out_reg(1 + i));
+        outputs += 7;
+
+        // bit-reversed over 16 halfwords
+        put32(seta(memory, 4, pointer, 2));
+        put32(seta(memory, 2, pointer, 16));
+        index = 512 + 32 * pointer + 5;
+        put32(seta(memory, 0, pointer, index));
+        for (int i = 0; i < 3; i++) begin
+          put32(load_store(memory, 1, pointer, 1 + i, 2, 8 >> i));
+          expect_word(outputs + i, memory_half(memory, index));
+          index = bit_reverse_step(index, 8 >> i, 16);
+        end
+        for (int i = 0; i < 3; i++)
+          put16(out_reg(1 + i));
+        outputs += 3;
+      end
+    end
+    put16(halt());
+  endtask
+
+  // Every pointer set as a core reset leaves it, after the pointer sets program has set them all:
+  // I, M, B and MODE must be zero. Two loads through each pointer stay at halfword 0, then a
+  // modulo buffer given only L wraps at B = 0.
+  task automatic pointer_reset_code(output int outputs);
+    outputs = 0;
+    for (int memory = 0; memory < 2; memory++) begin
+      for (int pointer = 0; pointer < 4; pointer++) begin
+        put16(load_store_short(memory, 1, pointer, 1));
+        put16(load_store_short(memory, 1, pointer, 2));
+        put32(seta(memory, 2, pointer, 16 + 4 * pointer));
+        put32(seta(memory, 4, pointer, 1));
+        put32(seta(memory, 0, pointer, 14 + 4 * pointer));
+        put32(load_store(memory, 1, pointer, 3, 2, 4));
+        put32(load_store(memory, 1, pointer, 4, 2, 4));
+        for (int r = 1; r <= 4; r++)
+          put16(out_reg(r));
+        expect_word(outputs, memory_half(memory, 0));
+        expect_word(outputs + 1, memory_half(memory, 0));
+        expect_word(outputs + 2, memory_half(memory, 14 + 4 * pointer));
+        expect_word(outputs + 3, memory_half(memory, 2));
+        outputs += 4;
+      end
+    end
+    put16(halt());
   endtask
 
   // Accumulator reference of the specification
@@ -890,13 +1595,38 @@
   endtask
 
   task automatic run_directed();
+    string programs [0:5];
+    int outputs;
+
     in_valid_percent = 50;
     out_ready_percent = 50;
-    run_model_program("addressing", 100000);
-    run_model_program("loops", 100000);
-    run_model_program("alu", 100000);
-    run_model_program("illegal", 100000);
+    programs[0] = "addressing";
+    programs[1] = "loops";
+    programs[2] = "loop_counts";
+    programs[3] = "alu";
+    programs[4] = "illegal";
+    programs[5] = "mac_carry";
+    foreach (programs[i])
+      run_model_program(programs[i], 100000);
+
     directed_loads();
+
+    // register ports, adder, pointer sets and their reset state, one generated program each
+    for (int part = 0; part < 4; part++) begin
+      streams_clear();
+      apply_resets(1, 0, RESET_MIN_CYCLES);
+      code_clear();
+      case (part)
+        0: register_ports_code(outputs);
+        1: arithmetic_code(outputs);
+        2: pointer_sets_code(outputs);
+        default: pointer_reset_code(outputs);
+      endcase
+      run_code(part == 0 ? "register ports" : part == 1 ? "arithmetic" : part == 2 ? "pointer sets" : "pointer reset",
+               outputs, code_size, 32'h1);
+      if (part == 0)
+        register_ports_check();
+    end
     directed_accumulators();
     directed_shadow();
     directed_bit_reverse();
@@ -945,6 +1675,7 @@
     check_final_state("streams with halts", events_before);
 
     run_stream_loop();
+    run_wait_wake();
   endtask
 
   // A loop that copies the input to the output, one word per two cycles, so that both FIFOs
@@ -996,6 +1727,73 @@
     expect_pc(5, "copy loop");
   endtask
 
+  // EVENT, WAIT #1, EVENT and IN in a loop, with each word offered a growing number of cycles
+  // after the first EVENT. A WAIT that loses at most two cycles cannot have slept, because the
+  // EVENT ahead of it was still in E1 or E2, and one that waits long enough sleeps and must issue
+  // one cycle later.
+  task automatic run_wait_wake();
+    int rounds = 40;
+    int first_event;
+    int event_index;
+    int waited;
+    int latency;
+    int awake = -1;
+    int asleep = -1;
+    int shortest = 1000;
+
+    code_clear();
+    put32(loop_count(rounds, 6));         // 0
+    put16(event_pulse());                 // 2
+    put16(wait_for(1));                   // 3
+    put16(event_pulse());                 // 4
+    put16(in_reg(1));                     // 5
+    put16(halt());                        // 6
+
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    in_valid_percent = 100;
+    for (int i = 0; i < rounds; i++)
+      in_words[i] = 32'(i);
+    first_event = event_count;
+    if (first_event + 2 * rounds > 256)
+      stop_now("WAIT wake: too many EVENT pulses before the run to keep their cycles");
+    code_start(0);
+
+    for (int i = 0; i < rounds; i++) begin
+      event_index = first_event + 2 * i;
+      while (event_count <= event_index)
+        @(negedge core_clk);
+      core_cycles(i < rounds - 4 ? i : 60);
+      in_total = i + 1;
+      while (event_count <= event_index + 1)
+        @(negedge core_clk);
+
+      // cycles lost in the WAIT, and from the word's edge to the second EVENT
+      waited = int'(event_cycles[event_index + 1] - event_cycles[event_index]) - 2;
+      latency = int'(event_cycles[event_index + 1] - in_cycles[i]);
+      if (waited > 0 && waited < shortest) begin
+        shortest = waited;
+        awake = latency;
+      end
+      if (i >= rounds - 4) begin
+        if (asleep >= 0 && latency != asleep)
+          error($sformatf("WAIT wake: latency %0d after a long wait, %0d before", latency, asleep));
+        asleep = latency;
+      end
+    end
+    wait_irq_halt(2000, "WAIT wake");
+    expect_pc(7, "WAIT wake");
+
+    $display("WAIT wake: word to next EVENT in %0d cycles after a wait of %0d cycles, %0d after a long wait",
+             awake, shortest, asleep);
+    if (shortest > 2)
+      error($sformatf("WAIT wake: the shortest wait lost %0d cycles, expected at most 2", shortest));
+    if (asleep != awake + 1)
+      error($sformatf("WAIT wake: a WAIT that slept issued %0d cycles after the word, one that did not %0d",
+                      asleep, awake));
+  endtask
+
   // ------------------------------------------------------------------------------------------
   // Debug: halt, step, patch and PC writes
   // ------------------------------------------------------------------------------------------
@@ -1033,24 +1831,93 @@
     expect_pc(COUNT_STEPS + 4, what);
   endtask
 
-  // While the core runs, host accesses to X and Y are at least 24 core_clk cycles apart. The
-  // answers come back on bus_clk edges, so their spacing may look one cycle shorter.
-  task automatic host_spacing();
-    logic [31:0] data;
-    longint last = 0;
-    longint closest = 1000;
-    int saved = axi_ready_percent;
-    axi_ready_percent = 100;
-    for (int i = 0; i < 6; i++) begin
-      read_ok((i % 2 == 1 ? Y_BASE : X_BASE) + 16'(4 * i), data);
-      if (i > 0 && cycle - last < closest)
-        closest = cycle - last;
-      last = cycle;
+  // A loop of EVENTs keeps event_out high in every cycle in which an instruction issues, so each
+  // host access to X or Y shows as a hole of one cycle. Writes are the shortest host transfers
+  // and come faster than the spacing, so the holes show whether the core holds them back.
+  localparam int HOST_SPACING = 24;
+  localparam int HOST_ROUNDS  = 160;
+
+  bit     hole_watch = 0;
+  longint hole_last_event = -1;
+  int     hole_count = 0;
+  int     hole_wide = 0;
+  longint hole_cycles [0:255];
+
+  always @(posedge core_clk) begin
+    if (hole_watch && event_out === 1'b1) begin
+      if (hole_last_event >= 0 && cycle - hole_last_event > 1) begin
+        if (hole_count < 256)
+          hole_cycles[hole_count] <= hole_last_event + 1;
+        hole_count <= hole_count + 1;
+        if (cycle - hole_last_event > 2)
+          hole_wide <= hole_wide + 1;
+      end
+      hole_last_event <= cycle;
     end
+  end
+
+  task automatic host_stalls();
+    int accesses = 0;
+    int events_before;
+    int closest = 1000;
+    int saved = axi_ready_percent;
+    longint traffic_end;
+    logic [31:0] status;
+
+    code_clear();
+    put32(loop_count(HOST_ROUNDS, 10));   // 0
+    for (int i = 0; i < 8; i++)
+      put16(event_pulse());               // 2..9
+    put16(halt());                        // 10
+
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    hole_count = 0;
+    hole_wide = 0;
+    hole_last_event = -1;
+    hole_watch = 1;
+    events_before = event_count;
+    code_start(0);
+    while (event_count == events_before)
+      @(negedge core_clk);
+
+    // writes back to back, then reads of the same words, with register reads between that
+    // must not stall
+    axi_ready_percent = 100;
+    for (int i = 0; i < 8; i++) begin
+      write_ok(X_BASE + 16'(4 * (100 + i)), 32'hC0DE_0000 + 32'(i));
+      write_ok(Y_BASE + 16'(4 * (200 + i)), 32'hFACE_0000 + 32'(i));
+      read_status(status);
+      accesses += 2;
+    end
+    for (int i = 0; i < 8; i++) begin
+      read_expect(X_BASE + 16'(4 * (100 + i)), 32'hC0DE_0000 + 32'(i), "X word written while running");
+      read_expect(Y_BASE + 16'(4 * (200 + i)), 32'hFACE_0000 + 32'(i), "Y word written while running");
+      accesses += 2;
+    end
+    traffic_end = cycle;
     axi_ready_percent = saved;
-    $display("host reads while running: %0d cycles apart at the closest", closest);
-    if (closest < 23)
-      error($sformatf("host reads of X and Y answered %0d cycles apart while running", closest));
+
+    wait_irq_halt(5000, "host stalls");
+    hole_watch = 0;
+    expect_pc(11, "host stalls");
+    if (event_count - events_before != 8 * HOST_ROUNDS)
+      error($sformatf("host stalls: %0d EVENT pulses, expected %0d", event_count - events_before, 8 * HOST_ROUNDS));
+    if (traffic_end >= hole_last_event)
+      stop_now("host stalls: the EVENT loop ended before the host traffic");
+
+    for (int i = 1; i < hole_count && i < 256; i++)
+      if (int'(hole_cycles[i] - hole_cycles[i - 1]) < closest)
+        closest = int'(hole_cycles[i] - hole_cycles[i - 1]);
+    $display("host stalls: %0d accesses to X and Y, %0d issue holes, %0d cycles apart at the closest",
+             accesses, hole_count, closest);
+    if (hole_count != accesses)
+      error($sformatf("host stalls: %0d issue holes for %0d accesses to X and Y", hole_count, accesses));
+    if (hole_wide != 0)
+      error($sformatf("host stalls: %0d holes longer than one cycle", hole_wide));
+    if (closest < HOST_SPACING)
+      error($sformatf("host stalls: accesses to X and Y stalled the core %0d cycles apart", closest));
   endtask
 
   task automatic debug_patch_and_pc();
@@ -1071,7 +1938,6 @@
     write_expect(PROG_BASE, 32'hFFFF_FFFF, SLVERR);
     read_response(PROG_BASE + 16'd8, data, SLVERR);
     write_expect(PC, 32'h10, SLVERR);
-    host_spacing();
     halt_core("counting");
     read_expect(PROG_BASE, original, "program word 0 after a refused write");
     read_pc(pc);
@@ -1292,6 +2158,7 @@
     debug_loop();
     debug_skipped_seta();
     debug_wait();
+    host_stalls();
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -1708,9 +2575,78 @@
     run_model_program("fir64", 200000, 0);
   endtask
 
+  // A read that has been answered keeps its data and OKAY while RREADY stays low, also across
+  // a whole core reset, since the AXI slave is reset by bus_rst_n alone.
+  task automatic read_held_across_reset();
+    logic [31:0] value = 32'h0BAD_F00D;
+    bit ar_fire;
+    int waited = 0;
+
+    write_ok(X_BASE + 16'd60, value);
+    bus_align();
+    s_axi_araddr = X_BASE + 16'd60;
+    s_axi_arvalid = 1;
+    s_axi_rready = 0;
+    while (s_axi_arvalid || !s_axi_rvalid) begin
+      ar_fire = s_axi_arvalid && s_axi_arready;
+      bus_step();
+      if (ar_fire)
+        s_axi_arvalid = 0;
+      if (++waited > AXI_PATIENCE)
+        stop_now("held read: no read data");
+    end
+
+    core_cycles(1);
+    core_rst_n = 0;
+    core_cycles(RESET_MIN_CYCLES + 4);
+    core_rst_n = 1;
+    core_cycles(8);
+    bus_align();
+    if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== value || s_axi_rresp !== OKAY)
+      error($sformatf("held read: RVALID %b, RDATA 0x%08h, RRESP %0d after a core reset, expected 1, 0x%08h, 0",
+                      s_axi_rvalid, s_axi_rdata, s_axi_rresp, value));
+    s_axi_rready = 1;
+    bus_step();
+    s_axi_rready = 0;
+    check_core_reset_state("held read");
+  endtask
+
+  // The core reset asserts at core_clk edge 8 after the pin falls, so words held in the output
+  // FIFO stay visible through edge 7 and are gone after edge 8.
+  task automatic reset_assert_edge();
+    code_clear();
+    for (int i = 0; i < 4; i++)
+      put16(out_reg(0));
+    put16(halt());
+
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    out_ready_percent = 0;
+    code_load();
+    code_start(0);
+    wait_irq_halt(2000, "reset edge");
+    streams_stop();
+
+    @(negedge core_clk);
+    core_rst_n = 0;
+    for (int edge_index = 1; edge_index <= CORE_RESET_ASSERT; edge_index++) begin
+      @(negedge core_clk);
+      if (sample_out_valid !== (edge_index < CORE_RESET_ASSERT))
+        error($sformatf("reset edge: sample_out_valid is %b after core_clk edge %0d of the core reset",
+                        sample_out_valid, edge_index));
+    end
+    core_cycles(RESET_MIN_CYCLES - CORE_RESET_ASSERT);
+    core_rst_n = 1;
+    out_ready_percent = 100;
+    core_cycles(8);
+    check_core_reset_state("reset edge");
+  endtask
+
   task automatic run_reset_core();
     reset_mid_traffic(1, 0, "core reset in mid-traffic");
     reset_offsets(1, 0, "core reset");
+    read_held_across_reset();
+    reset_assert_edge();
   endtask
 
   task automatic run_reset_both();
