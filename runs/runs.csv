@@ -3,4 +3,4 @@ first_rtl_1,3_place,-3.189,-1574.0,0.000,0.000,-0.165,0,,454776,53.45,place_firs
 first_rtl_2,3_place,-2.099,-714.2,0.000,0.000,-0.119,0,,465441,53.35,place_first_rtl.rst
 rtl_timing_base,3_place,-1.554,-61.74,0.000,0.000,,0,,,,rtl_timing_closure.rst
 rtl_timing_5,3_place,-0.187,-2.62,0.000,0.000,,0,,554120,53.01,rtl_timing_closure.rst
-first_full_pass,6_final,-1.149,-89.4,,,0.047,0,,,,signoff_first_full.rst
+first_full_pass,6_final,-1.149,-89.4,,,0.003,0,0,609713,55.87,signoff_first_full.rst

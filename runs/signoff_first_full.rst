@@ -13,9 +13,9 @@ Sign-off
 
 Every check ran. These passed: lock, design, bench, coverage, mutants (four
 survivors, see below), gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, antenna, power, ir, lvs, corners,
-parasitics, sdc, constrained and exceptions. DRC was still running when this
-record was written. Three checks fail::
+placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
+parasitics, sdc, constrained, exceptions and goals. The run took 25 minutes on
+the shared machine, DRC alone 1473 s. Three checks fail::
 
     FAIL  slack        38 of 39 items passed
           fail setup/func/slow_1p08V_125C: -1.149 ns (at least 0), u_core.read_select[37]_reg/Q
@@ -27,7 +27,8 @@ record was written. Three checks fail::
     FAIL  clocks       15 of 16 items passed
           fail port_skew/func/slow_1p08V_125C/bus_clk: 0.51114 ns (at most 0.50844)
 
-Hold is met at every corner (worst +0.047 ns at the fast corner). Static IR
+Hold is met at every corner (worst +0.003 ns). The workload's power is
+36.3 mW at the typical corner, macros included. Static IR
 drop, at the workload's power with sources at the crossings of an assumed
 150 um TopMetal2 grid, is 0.04% on VDD and 0.24% on VSS::
 
@@ -66,8 +67,8 @@ The mutant check left four survivors, which get better tests in the bench.
 Figure                    placement (3_place)  routed (first pass)
 ========================  ===================  ====================
 core_clk setup WNS        -0.187 ns            -1.149 ns
-hold WNS                                       +0.047 ns
-DRC, LVS                                       LVS clean
+hold WNS                                       +0.003 ns
+DRC, LVS                                       clean
 router violations                              0
 utilization               53.0%
 ========================  ===================  ====================

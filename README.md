@@ -33,13 +33,14 @@ frozen RTL 6341786 with the back end of commit 532b38f, recorded in
 | Dependent MAC stalls | 0 | 0 | 6341786, first full pass (bench `mac`) |
 | Setup at placement, slow corner, 5% OCV | within 5% of the period (-0.42 ns) | WNS -0.187 ns, TNS -2.62 ns | 6341786, `make place` (`runs/rtl_timing_closure.rst`) |
 | Setup, routed, slow corner, core_clk 8.474 ns | WNS >= 0 | **-1.149 ns**, 291 endpoints (open) | first full pass |
-| Hold, slow and fast corners | >= 0 | +0.047 ns worst (fast) | first full pass |
+| Hold, slow and fast corners | >= 0 | +0.003 ns worst | first full pass |
 | Utilization at placement, 1.3:1 | 53% | 53.0% on a 1590.24 x 1224.72 um core | 6341786, own check |
 | Die area | | 2.009 mm2 (1610.40 x 1247.40 um) | 5335433 |
 | Clock insertion delay | at most 2.7 ns | core_clk 2.48 ns; **bus_clk 2.89 ns** at slow (open) | first full pass, own check |
 | Clock skew per domain | at most 0.6 ns | core_clk 0.58 ns; **bus_clk 0.81 ns** at slow (open) | first full pass, own check |
 | Gated flops | at least 90% | 98.7% | first full pass, own check |
 | Idle power over workload power (cells) | at most 15% | 9.9% (typical corner, extracted parasitics) | first full pass, own check |
+| Dynamic power, workload window | | 36.3 mW (cells and macros, typical corner) | first full pass |
 | Static IR drop | at most 3% per rail | VDD 0.04%, VSS 0.24% (typical corner, workload power, 150 um TopMetal2 feed grid) | first full pass |
 | DRC, LVS | clean | clean | first full pass |
 | Slew and capacitance | Liberty and SDC limits | **39 pins over slew, 4 over capacitance** (open) | first full pass |
