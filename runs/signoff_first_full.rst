@@ -4,7 +4,9 @@ First full sign-off pass on the frozen RTL
 The frozen RTL (commit 6341786) went through synthesis, the fixed floorplan,
 placement with scan stitching, the clock tree, global and detailed routing
 with antenna diodes, the ECO stage, extraction, the GDS and the hand-off
-views, with the back-end scripts of commit 532b38f. We then ran the whole
+views, with the back-end scripts as they stood during the run. They were being
+revised while it went through its stages, and commit 532b38f is the nearest
+committed state of them. We then ran the whole
 sign-off on it, with feed points for static IR drop regenerated for the fixed
 outline, and the project's own checks.
 

@@ -22,8 +22,10 @@ their figures in `signoff/pending`.
 ## Targets and measured results
 
 The run named `first full pass` is the sign-off run on the layout of the
-frozen RTL 6341786 with the back end of commit 532b38f, recorded in
-`runs/signoff_first_full.rst`.
+frozen RTL 6341786, recorded in `runs/signoff_first_full.rst`. The back-end
+scripts were being revised while that run went through its stages, and
+commit 532b38f is the nearest committed state of them, so a rebuild may not
+repeat its figures exactly.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
