@@ -340,7 +340,13 @@ proc bank_registers {macro} {
       }
     }
   }
-  return [lsort -unique $registers]
+  # In instance-name order: the order in which the registers join the gate's net decides
+  # which of two registers at one coordinate the tree builder takes first, and so the pin
+  # order of the leaf nets that global and detailed routing follow. Sorting the database
+  # handles instead ordered them by memory address, which changes with the size of the
+  # process environment.
+  set named [lsort -unique -index 0 [lmap register $registers {list [$register getName] $register}]]
+  return [lmap entry $named {lindex $entry 1}]
 }
 
 proc move_to_centre {inst others} {
@@ -658,7 +664,9 @@ proc handshake_latencies {} {
   }
   set means {}
   dict for {clock pins} $flops {
-    set pins [lsort -unique $pins]
+    # Distinct pins in name order, so that the sum below adds in the same order in every run
+    set named [lsort -unique -index 0 [lmap pin $pins {list [get_full_name $pin] $pin}]]
+    set pins [lmap entry $named {lindex $entry 1}]
     set total 0.0
     foreach pin $pins {
       set total [expr {$total + [get_property $pin arrival_max_rise]}]
