@@ -102,6 +102,14 @@ views: $(VIEWS)
 # Sign-off of both releases, each followed by the project's own checks
 # The ECO stages of release 1.1 run beside release 1.0's sign-off. Every step runs even when
 # an earlier one fails, and any failure fails the target.
+# Magic, which sign-off's lvs check runs, crashes at start-up when HOME is unset. Any folder,
+# even an empty one, will do.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifeq ($(origin HOME),undefined)
+$(error make signoff: HOME is unset, and Magic crashes at start-up without it)
+endif
+endif
+
 signoff: views
 	@mkdir -p $(ECO_LOGS)
 	@status=0; \
