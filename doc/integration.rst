@@ -42,16 +42,20 @@ Manifest                  ``manifest.txt``              ``scripts/manifest.py``:
 The LEF and both Liberty views are also committed under ``views/``, each with
 its generator named on its first line, and the sign-off check ``rebuilt``
 compares them with the ones that a clean build writes. The committed copies
-are those of the signed-off layout.
+are those of the signed-off layout. They were written again at commit 36b4fd2,
+once the clock stage took the bank registers in a fixed order. Against the
+copies handed off with 5b65d58, no arc moved by more than 4.3 ps and one pin
+capacitance (``sample_in_data[7]``) by 0.2 fF.
 
 Release 1.1 is the same block with the input overrun flag added by an ECO on
 release 1.0's layout. ``make eco-views`` writes its views, the same set, into
 ``build/izar_dsp_eco/views/``, and its LEF and Liberty views are committed
 under ``views/release_1_1/``. Ports, pins and outline are frozen by its
 sign-off, so its LEF equals release 1.0's and a top level placed around 1.0
-takes 1.1 unchanged. Its Liberty arcs differ from 1.0's by at most 37 ps at
-the slow corner and 34 ps at the fast one, since the clock and port nets that
-the ECO touched were routed again. The figures in this note
+takes 1.1 unchanged. Its Liberty arcs differ from 1.0's mainly at the two
+handshake pins that the flag reads, by up to 60 ps at the slow corner
+(``sample_in_ready`` clock-to-output) and 32 ps at the fast one
+(``sample_in_valid`` constraints), and by at most 5 ps elsewhere. The figures in this note
 are release 1.0's, and release 1.1's are in the release notes.
 
 The Liberty views model the functional mode with ``scan_en`` and ``test_mode``
@@ -214,13 +218,13 @@ insertion delay and 0.6 ns of skew per domain.
 ===========================  ===================  ===================
 Insertion delay, rising      Slow                 Fast
 ===========================  ===================  ===================
-``core_clk``                 1.776 to 2.334 ns    0.792 to 1.027 ns
+``core_clk``                 1.776 to 2.332 ns    0.792 to 1.025 ns
 ``bus_clk``                  2.199 to 2.258 ns    0.941 to 0.971 ns
 ===========================  ===================  ===================
 
 The earliest ``core_clk`` sinks are the SRAM clock pins, which are balanced to
 arrive about 0.15 ns ahead of their read registers. The project's own
-clock-tree check gives 0.558 ns of ``core_clk`` skew and 0.059 ns of
+clock-tree check gives 0.555 ns of ``core_clk`` skew and 0.059 ns of
 ``bus_clk`` skew at the slow corner on this layout.
 
 Resets

@@ -4,34 +4,40 @@ Izar-DSP release notes
 Version 1.1
 -----------
 
-Version 1.1 is the design at commit 6440fd8. The commits after it change
-documents, records and the pending list only. It adds the input overrun flag, ``STATUS.OVERRUN`` with
-``CTRL.CLEAR_OVERRUN`` (interface document, input overrun flag), as a
-functional ECO on the routed database of version 1.0. Version 1.0 is unchanged
-and is still built first by ``make signoff``. The RTL and bench change is the
+Version 1.1 is the design at commit 6f426ff. It adds the input overrun flag,
+``STATUS.OVERRUN`` with ``CTRL.CLEAR_OVERRUN`` (interface document, input
+overrun flag), as a functional ECO on the routed database of version 1.0.
+Version 1.0's RTL, bench, model and configuration are unchanged, and
+``make signoff`` still builds it first. The RTL and bench change is the
 patch ``eco/overrun.patch``, the ECO is the stage ``flow/eco_functional.tcl``
 on 1.0's final database, and its sign-off configuration is
 ``signoff/izar_dsp_eco.toml``, which includes the same locked limits, freezes
 ports, pins, pin order, outline and placement against 1.0, and bounds the size
 of the ECO by goals. The record is ``runs/eco_overrun.rst``.
 
+The ECO was first built at 6440fd8 on the release 1.0 layout. A clean rebuild
+then showed that 1.0's layout depended on the size of the process environment,
+through the order in which the clock stage took the bank read registers
+(``runs/rebuild_order.rst``). Commit 4b70dfd fixes that order, so 1.0 is now
+rebuilt with the same cells, places and clock tree as the release layout but
+571 nets routed differently, and the views of both versions were committed
+again from the rebuilt layouts.
+
 Sign-off
 ~~~~~~~~
 
-The ECO on the release 1.0 layout passed every check of its configuration
-(run ``eco_dev``), and ``signoff run --release`` on it gave ``SIGNOFF PASS``
-with 32 checks passed. Every own check passed on its layout. ``make signoff`` on
-a clean checkout of 6440fd8 rebuilt 1.0 with 444 nets routed differently, and
-then failed only ``rebuilt`` for both versions, on one pin capacitance 1.7% off
-the committed views. Both items stand in ``signoff/pending``.
+``make signoff`` on a clean checkout of 6f426ff (run ``release_1_1_final``)
+gave ``SIGNOFF PASS`` for 1.0 and for 1.1, and every own check passed on both
+layouts. ``signoff run --release`` on the same layouts gave ``SIGNOFF PASS``
+for both, with 31 and 32 checks passed.
 
 =======================================  ===================  ===================
 Figure                                   1.0                  1.1
 =======================================  ===================  ===================
-setup WNS, slow corner, 5% OCV           +0.358 ns            +0.362 ns
-hold WNS, every corner                   +0.030 ns            +0.031 ns
+setup WNS, slow corner, 5% OCV           +0.358 ns            +0.363 ns
+hold WNS, every corner                   +0.032 ns            +0.033 ns
 slew, capacitance, fanout                no pin over          no pin over
-core_clk insertion / skew, slow          2.334 / 0.558 ns     2.331 / 0.555 ns
+core_clk insertion / skew, slow          2.332 / 0.555 ns     2.330 / 0.553 ns
 bus_clk insertion / skew, slow           2.258 / 0.059 ns     2.258 / 0.059 ns
 cell area                                608,526 um2          608,673 um2
 static IR drop, worst rail               0.23% (VSS)          0.23% (VSS)
@@ -40,13 +46,17 @@ idle over workload, cells                8.6%                 8.6%
 flops behind clock gates                 98.7%                98.7%
 FIR cycles per output sample             37.62                37.62
 cells added / removed / resized / moved                       21 / 10 / 0 / 0
-nets rerouted                                                 103 (106 rebuilt)
+nets rerouted                                                 105
 DRC, LVS                                 clean                clean
 =======================================  ===================  ===================
 
+On the release 1.0 layout the same ECO had passed every check as well (run
+``eco_dev``), with 103 nets rerouted, and ``signoff run --release`` on it gave
+``SIGNOFF PASS`` with 32 checks passed.
+
 The ECO adds 20 gates and one scan flop in free sites and removes ten cells of
 the old read path. Every start cell stays in place, but the base layers change
-at the new cells, so this is not a metal-only change. The wiring of 103 nets
+at the new cells, so this is not a metal-only change. The wiring of 105 nets
 changed on Metal1 to Metal5, and TopMetal1 and TopMetal2 are untouched.
 
 Views
@@ -77,24 +87,28 @@ Fixes to the hand-off
 Open items
 ~~~~~~~~~~
 
-- The flow does not repeat exactly. Global routing can write a net's guides in
-  another order, and detailed routing then differs in a few hundred nets. The
-  committed Liberty views then miss the rebuilt ones by up to 1.7% on one pin,
-  and ``rebuilt`` fails for both versions (``signoff/pending``). Sorting the
-  guides would change version 1.0's flow, so it is left open.
-- The two margins of 1.0 remain thin in 1.1: the core_clk skew is 0.045 ns
-  under its limit, and hold has 0.031 ns at the fast corner.
+- Version 1.0's flow changed in one place (the order of the bank read
+  registers in the clock stage), although 1.1 was meant to leave it alone.
+  Without it, 1.0 could not be rebuilt the same in every environment. The
+  rebuilt 1.0 layout is therefore not the release layout, and the views handed
+  off with 5b65d58 differ from the committed ones by up to 4.3 ps
+  (``runs/rebuild_order.rst``).
+- ``make signoff`` needs ``HOME`` to be set, since Magic crashes at start-up
+  in the ``lvs`` check without it. The target stops at once in that case.
+- The two margins of 1.0 remain thin in 1.1: the core_clk skew is 0.047 ns
+  under its limit, and hold has 0.033 ns at the fast corner.
 - The patch's cone plan judges most unchanged endpoints equal by random
   simulation, not by proof. Sign-off's ``equiv`` check proves the final
   netlist equal to the resynthesized one, so a wrong plan would fail there.
 - The ECO's repair stage, which holds every cell and net but those with a miss,
   was not exercised, since the ECO left nothing to repair.
-- The router moved nets that the ECO did not touch, so 103 nets (106 in the
-  clean run) differ from 1.0 in their wiring.
-- The flag is not tested with a held-off word while the core sleeps in a
-  ``WAIT``, nor with a read right after a clear at the shortest spacing. Two
-  mutants of the default draw survive, both of 1.0's kinds (record of the
-  mutant runs).
+- The router moved nets that the ECO did not touch, so 105 nets differ from
+  1.0 in their wiring.
+- Two mutants of the default draw survive, both of 1.0's kinds (record of the
+  mutant runs). The bench of 1.0, which stays as it is, does not check that
+  the AXI slave waits for the edge after a write response is taken before the
+  next transfer. A slave that breaks this passes every 1.0 run, and 1.1's
+  bench catches it.
 - The IR-drop fix for the VSS rails beside the banks needs a rebuilt grid and
   is left for a full rebuild.
 - The hand-off SDC keeps each port budget relative to a reference register's
@@ -140,6 +154,18 @@ branch to target issue                   4 cycles
 dependent MAC stalls                     0
 DRC, LVS                                 clean
 =======================================  ==========================================
+
+Rebuilt layout
+~~~~~~~~~~~~~~
+
+From commit 4b70dfd on, the clock stage takes the bank read registers in
+name order. Before, their order followed memory addresses, and a clean rebuild
+matched the release layout only in an environment of a suitable size. The
+rebuilt layout has the same cells, places and clock tree as the release one,
+and 571 nets are routed differently. Its figures are those of the table above
+except hold (+0.032 ns at fast) and the core_clk clock tree (2.332 / 0.555 ns).
+Its LEF is unchanged, and its Liberty views, committed at 36b4fd2, differ from
+those handed off with 5b65d58 by at most 4.3 ps (``runs/rebuild_order.rst``).
 
 Views
 ~~~~~

@@ -182,6 +182,42 @@ open, and both rows stand in ``signoff/pending``. On the release 1.0 layout
 itself, the ECO passed every check, and ``signoff run --release`` on it gave
 SIGNOFF PASS with 32 checks passed.
 
+The guides turned out to carry an earlier difference. The clock stage ordered
+the bank read registers by memory address, which changes with the size of the
+process environment (``runs/rebuild_order.rst``). Commit 4b70dfd orders them
+by name, and the views of both releases were committed again from the rebuilt
+layouts. On the rebuilt 1.0 the ECO's list of changes
+(``reports/eco_changes.txt``) equals the one of the earlier clean run, and 105
+nets were rerouted.
+
+Second release run
+------------------
+
+``make signoff`` ran on a clean checkout of 6f426ff in an empty build folder
+on 4 threads, with ``HOME`` set to an empty folder (run
+``release_1_1_final``)::
+
+    SIGNOFF PASS izar_dsp: 31 passed; not applicable: frozen, levels, faults
+    own checks passed
+    SIGNOFF PASS izar_dsp_eco: 32 passed; not applicable: levels, faults
+    own checks passed
+
+It took 96 minutes. Its 1.0 and 1.1 layouts have the same DEF and views as the
+working build of 4b70dfd, and the record check passed against the rows that
+``signoff run --record`` had written from that build. ``signoff run --release``
+on the working build gave SIGNOFF PASS for both configurations (31 and 32
+checks passed).
+
+==========================  ==============  ==============
+Figure                      1.0             1.1
+==========================  ==============  ==============
+setup WNS (slow)            +0.358 ns       +0.363 ns
+hold WNS (fast)             +0.032 ns       +0.033 ns
+core_clk skew (slow, own)   0.555 ns        0.553 ns
+cells added / removed                       21 / 10
+nets rerouted by the ECO                    105
+==========================  ==============  ==============
+
 ==========================  ==========  ==============  ==========  ==============
 Figure                      1.0 dev     1.0 rebuilt     1.1 dev     1.1 rebuilt
 ==========================  ==========  ==============  ==========  ==============

@@ -75,7 +75,28 @@ the set from ``sample_in_valid`` alone, a clear one cycle late) were each
 caught by the ``overrun`` run. They were run outside the repository and are
 not committed.
 
-Two behaviours of the flag are not tested: a held-off word while the core
-sleeps in a ``WAIT`` (only the halted core is tested, with the pipeline gate
-closed as well), and a read right after a clear at the shortest spacing that
-the slave allows (the script spaces transfers 40 edges apart).
+The ``overrun`` run was later extended with two directed parts (commit
+8f1c195). In the first, the core sleeps in ``WAIT #63``, which the
+specification takes as a wait for a full FIFO, and a word is offered at the
+edge after the filling edge. A read accepted at that edge returns 0 and one an
+edge later returns 1. The flag stays set through the wake, and a clear while
+asleep clears it without waking the core. In the second, a ``STATUS`` read is
+issued together with a ``CLEAR_OVERRUN`` write and is accepted two ``bus_clk``
+edges after the write response is taken, with no held-off word and with one at
+each edge from one before the clear to one after the read. Both parts run with
+the core halted and running. Four faults in copies of the patched RTL were
+tried against the old and the extended bench:
+
+=============================================  ===============  ================
+Fault                                          Bench before     Extended bench
+=============================================  ===============  ================
+set term also needs the core awake             pass             fail, 30 errors
+clear wins over a set in the same cycle        fail, 6 errors   fail, 14 errors
+clear one cycle late                           fail, 6 errors   fail, 14 errors
+slave idle without ``~s_axi_bvalid``           pass             fail, 20 errors
+=============================================  ===============  ================
+
+The last row is a weakness of 1.0's bench, which stays as it is. It never
+checks that the next transfer waits for the edge after the write response is
+taken, so a slave that breaks this passes every 1.0 run. The mutant figures of
+the draw are unchanged (28 of 30, the same survivors).

@@ -11,3 +11,9 @@ release_1_0,6_final,0.358,0.0,,,0.030,0,0,608526,55.80,signoff_closure.rst
 eco_dev,6_final,0.362,0.0,,,0.031,0,0,608673,55.81,eco_overrun.rst
 release_1_1_base,6_final,0.358,0.0,,,0.032,0,0,608526,55.80,eco_overrun.rst
 release_1_1,6_final,0.362,0.0,,,0.033,0,0,608673,55.81,eco_overrun.rst
+order_fix_base,6_final,0.358,0.0,,,0.032,0,0,608526,55.80,rebuild_order.rst
+order_fix,6_final,0.363,0.0,,,0.033,0,0,608673,55.81,rebuild_order.rst
+order_fix_env_base,6_final,0.358,0.0,,,0.032,0,0,608526,55.80,rebuild_order.rst
+order_fix_env,6_final,0.363,0.0,,,0.033,0,0,608673,55.81,rebuild_order.rst
+release_1_1_final_base,6_final,0.358,0.0,,,0.032,0,0,608526,55.80,eco_overrun.rst
+release_1_1_final,6_final,0.363,0.0,,,0.033,0,0,608673,55.81,eco_overrun.rst

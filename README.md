@@ -11,53 +11,51 @@ banks interleaved by word. `core_clk` runs at 118 MHz and `bus_clk` at
 
 ![Routed layout of release 1.1, with the ECO's cells and nets highlighted](runs/izar_dsp_1_1.png)
 
-**Status: release 1.0 signed off; release 1.1 signed off on the release 1.0
-layout, with one item open on a clean rebuild.** Release 1.0 is the
-design of commit 5b65d58 (the frozen RTL 6341786 at the fixed outline):
-`make signoff` on a clean checkout gave SIGNOFF PASS and every own check passed
-(`runs/signoff_closure.rst`). Release 1.1 adds the input overrun flag
-(`STATUS.OVERRUN`, `CTRL.CLEAR_OVERRUN`) as a functional ECO on 1.0's routed
-database, with the patch in `eco/`, the stage `flow/eco_functional.tcl` and its
-own configuration `signoff/izar_dsp_eco.toml` (`runs/eco_overrun.rst`).
-`make signoff` rebuilds 1.0 and then 1.1, and signs off both. On the release
-1.0 layout the ECO gave SIGNOFF PASS, and `signoff run --release` on it PASS.
-`make signoff` on a clean checkout of 6440fd8 passed every check and own check
-of both releases but `rebuilt`: its 1.0 layout came out with 444 nets routed
-differently, so one pin capacitance of the committed Liberty views lies 1.7%
-off (`runs/eco_overrun.rst`, `signoff/pending`). Open items are listed in
-`doc/release_notes.rst`.
+**Status: releases 1.0 and 1.1 signed off.** `make signoff` on a clean
+checkout of 6f426ff gave SIGNOFF PASS for both releases, and every own check
+passed on both layouts (run `release_1_1_final`, `runs/eco_overrun.rst`).
+Release 1.1 adds the input overrun flag (`STATUS.OVERRUN`,
+`CTRL.CLEAR_OVERRUN`) as a functional ECO on 1.0's routed database, with the
+patch in `eco/`, the stage `flow/eco_functional.tcl` and its own configuration
+`signoff/izar_dsp_eco.toml`. Release 1.0 is the frozen RTL 6341786 at the fixed
+outline, first signed off at 5b65d58. Since commit 4b70dfd its clock stage
+takes the bank read registers in a fixed order, because the old order followed
+memory addresses and a clean rebuild matched the release layout only in some
+environments (`runs/rebuild_order.rst`). The rebuilt 1.0 has the release
+layout's cells, places and clock tree with 571 nets routed differently, and the
+views of both releases were committed again from the rebuilt layouts. Open
+items are listed in `doc/release_notes.rst`.
 
 ## Targets and measured results
 
-Release 1.0's figures come from `make signoff` on a clean checkout of commit
-c58fcf7 (run `closure_final` in `runs/runs.csv`), repeated exactly at 5b65d58
-(`release_1_0`). Release 1.1's come from the ECO on the release 1.0 layout at commits d300973
-to 6440fd8 (run `eco_dev`), and the clean run of 6440fd8 (`release_1_1`)
-repeated them within 2 ps of slack and 0.003 ns of skew. Timing is sign-off's at the slow
-corner with extracted parasitics and 5% OCV unless a corner is named, and an
-own check is named where it measured the figure.
+Both columns come from `make signoff` on a clean checkout of commit 6f426ff
+(run `release_1_1_final` in `runs/runs.csv`). The release 1.0 layout of 5b65d58
+and the ECO on it (run `eco_dev`) are compared with these in
+`runs/rebuild_order.rst`. Timing is sign-off's at the slow corner with
+extracted parasitics and 5% OCV unless a corner is named, and an own check is
+named where it measured the figure.
 
-| Target | Limit | 1.0 (c58fcf7, run closure_final) | 1.1 (6440fd8, run eco_dev) | Measured by |
+| Target | Limit | 1.0 (6f426ff, run release_1_1_final) | 1.1 (6f426ff, run release_1_1_final) | Measured by |
 |---|---|---|---|---|
 | Logic cells (buffers and ties aside) | about 31,000 planned, corrected to 27,400 | 27,392 with `SAMPLE_FIFO_DEPTH` = 32 | 27,236 resynthesized, of which the layout holds 1.0's cells less 10, plus 21 | sign-off |
 | FIR cycles per output sample | at most 38 | 37.62, with host reads at the fastest allowed rate | 37.62 | bench `workload` |
 | Branch to target issue | at most 5 cycles | 4 | 4 | bench `branches`; traced cycle by cycle by `make latency` at a46060c |
 | Dependent MAC stalls | 0 | 0 | 0 | bench `mac`; traced by `make latency` at a46060c |
-| Setup, core_clk 8.474 ns and bus_clk 16.948 ns | WNS >= 0 | +0.358 ns | +0.362 ns | sign-off |
-| Hold, slow and fast corners | >= 0 | +0.030 ns (fast) | +0.031 ns (fast) | sign-off |
+| Setup, core_clk 8.474 ns and bus_clk 16.948 ns | WNS >= 0 | +0.358 ns | +0.363 ns | sign-off |
+| Hold, slow and fast corners | >= 0 | +0.032 ns (fast) | +0.033 ns (fast) | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | sign-off, every corner and mode |
 | Port skew (registers on port paths) | within sign-off's bound | pass | pass | sign-off |
 | Utilization at placement, 1.3:1 | 53% | 53.2% on a 1590.24 x 1224.72 um core (55.8% routed) | placement of 1.0 (55.8% routed) | own check (1.0), sign-off |
 | Die area | fixed at RTL freeze | 2.009 mm2 (1610.40 x 1247.40 um) | the same, outline frozen | sign-off |
-| Clock insertion delay, slow | at most 2.7 ns | core_clk 2.334 ns, bus_clk 2.258 ns | core_clk 2.331 ns, bus_clk 2.258 ns | own check |
-| Clock skew per domain, slow | at most 0.6 ns | core_clk 0.558 ns, bus_clk 0.059 ns | core_clk 0.555 ns, bus_clk 0.059 ns | own check |
+| Clock insertion delay, slow | at most 2.7 ns | core_clk 2.332 ns, bus_clk 2.258 ns | core_clk 2.330 ns, bus_clk 2.258 ns | own check |
+| Clock skew per domain, slow | at most 0.6 ns | core_clk 0.555 ns, bus_clk 0.059 ns | core_clk 0.553 ns, bus_clk 0.059 ns | own check |
 | Gated flops | at least 90% | 98.7% (4,513 of 4,573) | 98.7% (4,513 of 4,574) | own check, all stopped in the idle window |
-| Idle power over workload power (cells) | at most 15% | 8.6% (1.747 of 20.367 mW) | 8.6% (1.757 of 20.382 mW) | own check, typical corner, extracted parasitics |
+| Idle power over workload power (cells) | at most 15% | 8.6% (1.746 of 20.365 mW) | 8.6% (1.756 of 20.381 mW) | own check, typical corner, extracted parasitics |
 | Dynamic power, workload window | | 35.5 mW | 35.6 mW | sign-off, typical corner; macros from their typical-only model, an estimate |
 | Static IR drop | at most 3% per rail | VDD 0.03%, VSS 0.23% (2.70 mV) | the same | sign-off, typical corner, 150 um TopMetal2 feed grid |
 | DRC, LVS | clean | clean | clean | sign-off |
 | Scan shift, eight chains | every chain shifts | 96 and 639 to 640 flops, 0 wrong bits | 96 and 639 to 640 flops (chain 5 now 640), 0 wrong bits | own check |
-| ECO size (goals) | added <= 25, removed <= 10, resized 0, moved 0, rerouted nets <= 142 | | 21, 10, 0, 0, 103 | sign-off `frozen` |
+| ECO size (goals) | added <= 25, removed <= 10, resized 0, moved 0, rerouted nets <= 142 | | 21, 10, 0, 0, 105 | sign-off `frozen` |
 | Hand-off SDC in a plain timer | within 1 ps of sign-off's WNS | 0.001 ps at most | 0.001 ps at most | own check `views-sdc` |
 
 The design is flat, so its sign-off timing is flat timing. The RTL was frozen
@@ -102,5 +100,5 @@ database, and the floorplan check with its bad input. `.ci/run` calls it.
 | `make latency` | cycle-by-cycle trace of a taken branch and a dependent MAC chain, on the RTL and the netlist |
 | `make own-checks` | the project's own checks on `build/izar_dsp/` |
 | `make eco-views` | release 1.1: the patched copy, its synthesis, the ECO on 1.0's database and its views in `build/izar_dsp_eco/views/` |
-| `make signoff` | everything from a clean checkout to GDS for both releases, then `signoff` and the own checks on each |
+| `make signoff` | everything from a clean checkout to GDS for both releases, then `signoff` and the own checks on each (needs `HOME` set, to any folder, since Magic crashes without it) |
 | `make vectors` | regenerates the test vectors from the model |
