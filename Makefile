@@ -45,13 +45,13 @@ FILES_synth = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
 FILES_floorplan = $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(COMMON)
 FILES_pdn = $(BUILD_DIR)/2_1_floorplan.odb flow/pdn.tcl $(COMMON)
 FILES_global_place = $(BUILD_DIR)/2_floorplan.odb flow/global_place.tcl flow/scan_chains.tcl $(SDC_FUNC) $(COMMON)
-FILES_place = $(BUILD_DIR)/3_1_place_gp.odb flow/place.tcl $(SDC_FUNC) $(COMMON)
+FILES_place = $(BUILD_DIR)/3_1_place_gp.odb flow/place.tcl flow/spares.tcl $(SDC_FUNC) $(COMMON)
 FILES_place_timing = $(BUILD_DIR)/3_3_place_dp.odb flow/place_timing.tcl $(SDC_FUNC) $(COMMON)
 SETTINGS_synth = $(SYNTH_SETTINGS) SLOW_LIBS
 SETTINGS_floorplan = $(FLOORPLAN_SETTINGS) $(COMMON_SETTINGS)
 SETTINGS_pdn = $(PDN_SETTINGS) $(COMMON_SETTINGS)
 SETTINGS_global_place = $(PLACE_SETTINGS) $(COMMON_SETTINGS)
-SETTINGS_place = $(PLACE_SETTINGS) $(COMMON_SETTINGS)
+SETTINGS_place = $(PLACE_SETTINGS) $(SPARE_SETTINGS) $(COMMON_SETTINGS)
 SETTINGS_place_timing = $(PLACE_SETTINGS) $(COMMON_SETTINGS)
 
 $(STAMPS)/floorplan.sha: $(BUILD_DIR)/1_synth.v
@@ -124,7 +124,7 @@ model-test:
 	$(PYTHON) model/gen_vectors.py --check
 
 # CI
-ci: model-test ci-signoff ci-eco ci-flow
+ci: model-test ci-signoff ci-flow
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -159,8 +159,8 @@ latency: $(BUILD_DIR)/1_synth.v
 	@echo "latency_trace failed the damaged netlist as expected"
 
 # Clock tree, routing, final views and sign-off
--include flow/backend.mk
+include flow/backend.mk
 # Own checks of the targets that sign-off does not measure
--include scripts/checks.mk
-# Release 1.1, the functional ECO on release 1.0's database
--include flow/eco_release.mk
+include scripts/checks.mk
+# Functional ECO stages on the final database
+include flow/eco_release.mk

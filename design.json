@@ -60,7 +60,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases/gen"
+      "tests/cases/gen",
+      "tests/cases/gen_overrun"
     ],
     "seconds": 10,
     "plusargs": [
@@ -73,7 +74,8 @@
       "+test=registers",
       "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_bus",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
-# Izar-DSP release 1.1: the input overrun flag as a functional ECO on release 1.0's database
-# Release 1.0 is built untouched in $(BUILD_DIR). The patch in eco/ is applied to a copy of the
+# Functional ECO on the final database
+# The release is built untouched in $(BUILD_DIR). A patch in eco/ is applied to a copy of the
 # RTL, bench and test programs, the copy is synthesised with the same script, and the ECO
-# stages work on 1.0's final database in $(ECO_DIR).
+# stages work on the release's final database in $(ECO_DIR). Release 1.1 was made so.
 .PHONY: eco-source eco-synth eco-plan eco-route eco-final eco-gds eco-views eco-own-checks eco-image ci-eco
 
 ECO_NAME = $(DESIGN)_eco
@@ -9,10 +9,10 @@ ECO_DIR = build/$(ECO_NAME)
 ECO_SRC = $(ECO_DIR)/src
 ECO_STAMPS = $(ECO_DIR)/stamps
 ECO_LOGS = $(ECO_DIR)/logs
-ECO_PATCH = eco/overrun.patch
+ECO_PATCH = $(wildcard eco/*.patch)
 ECO_CONFIG = signoff/$(ECO_NAME).toml
 ECO_COPIED = design.json rtl tb tests/cases
-export ECO_PREFIX = eco_overrun_
+export ECO_PREFIX = eco_$(basename $(notdir $(firstword $(ECO_PATCH) change)))_
 # A new cell takes the nearest free run of filler within this many rows of its target.
 export ECO_SEARCH_ROWS = 20
 
@@ -67,6 +67,7 @@ $(ECO_STAMPS)/%.sha: FORCE
 # Patched copy
 # design.json in the copy names its own files, so that sign-off's bench reads the copy.
 $(ECO_SRC)/design.json: $(ECO_STAMPS)/eco_source.sha
+	@if [ $(words $(ECO_PATCH)) -ne 1 ]; then echo "eco/ must hold exactly one patch, it holds: $(ECO_PATCH)"; exit 1; fi
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r --parents $(ECO_COPIED) $(ECO_SRC)
@@ -106,7 +107,7 @@ $(ECO_DIR)/6_final.gds: $(ECO_STAMPS)/eco_gds.sha
 	  --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
 	  --gds $(SC_GDS) $(SRAM_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@)
 
-# Views of release 1.1
+# Views of the ECO layout
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 ECO_VIEW_SESSION = $(ECO_ENV) VIEW_SDC=$(FINAL_SDC) VIEWS_DIR=$(ECO_VIEWS_DIR) $(OPENROAD) flow/views.tcl
 
@@ -126,7 +127,7 @@ $(ECO_COPIED_VIEWS):
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Constraints resolved per mode and corner, as for release 1.0
+# Constraints resolved per mode and corner, as for the release
 ECO_RESOLVED_SDC = $(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),\
   $(ECO_VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 FILES_eco_views_sdc = $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final_slow.spef $(ECO_DIR)/6_final_fast.spef \
@@ -152,7 +153,7 @@ eco-views: $(ECO_VIEWS)
 	$(PYTHON) scripts/manifest.py $(ECO_VIEWS_DIR) $(ECO_VIEWS)
 
 # Own checks on the ECO layout
-# Its placement is 1.0's, which the floorplan check has passed, so that check is not repeated.
+# Its placement is the release's, which the floorplan check has passed, so that check is not repeated.
 ECO_OWN_CHECKS = clock-tree gated-flops idle-power reset-x scan-shift views-sdc
 eco-own-checks: $(ECO_DIR)/6_final.odb $(ECO_DIR)/reports/scan_chains.txt
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" OWN_DB=$(ECO_DIR)/6_final.odb \
@@ -163,9 +164,9 @@ eco-own-checks: $(ECO_DIR)/6_final.odb $(ECO_DIR)/reports/scan_chains.txt
 ci-eco: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 
-# Layout picture of release 1.1, with the ECO's cells and nets highlighted
-ECO_IMAGE_FILE = runs/$(DESIGN)_1_1.png
+# Layout picture with the ECO's cells and nets highlighted
+ECO_IMAGE_FILE = runs/$(DESIGN)_eco.png
 eco-image: $(ECO_DIR)/6_final.odb
 	$(call eco_run,image,$(ECO_ENV) IMAGE_STAGE=6_final.odb IMAGE_WIDTH=640 IMAGE_FILE=$(ECO_DIR)/image.png \
-	  IMAGE_HIGHLIGHT="$(ECO_PREFIX)* u_core.u_host_port.overrun_reg" QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/eco_image.tcl)
+	  IMAGE_HIGHLIGHT="$(ECO_PREFIX)*" QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/eco_image.tcl)
 	convert $(ECO_DIR)/image.png -colors 16 $(ECO_IMAGE_FILE)

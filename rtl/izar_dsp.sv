@@ -204,6 +204,7 @@ module izar_dsp #(
     .in_count        (in_count),
     .in_data         (in_data),
     .in_pop          (in_pop),
+    .in_held_off     (sample_in_valid & ~sample_in_ready),
     .out_count       (out_count),
     .out_push        (out_push),
     .out_data        (out_data),

@@ -18,6 +18,7 @@ module izar_dsp_tb;
   localparam logic [31:0] RUN  = 32'h1;
   localparam logic [31:0] HALT = 32'h2;
   localparam logic [31:0] STEP = 32'h4;
+  localparam logic [31:0] CLEAR_OVERRUN = 32'h8;
 
   localparam logic [1:0] OKAY   = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -115,11 +116,15 @@ module izar_dsp_tb;
   int   core_quiet_count = 0;
   int   bus_quiet_count = 0;
 
+  // The overrun run withdraws words that the core holds off, as a decimator that cannot wait does.
+  bit   in_withdraw = 0;
+
   izar_tb_port_checks checks (
     .core_clk         (core_clk),
     .bus_clk          (bus_clk),
     .core_quiet       (core_quiet),
     .bus_quiet        (bus_quiet),
+    .in_withdraw      (in_withdraw),
     .bus_rst_n        (bus_rst_n),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
@@ -234,6 +239,7 @@ module izar_dsp_tb;
   int          in_total = 0;
   int          in_sent = 0;
   int          in_valid_percent = 100;
+  bit          in_direct = 0;
 
   bit          in_taken = 0;
   longint      in_cycles [0:STREAM_WORDS-1];
@@ -247,15 +253,18 @@ module izar_dsp_tb;
     end
   end
 
-  // A word stays offered until it is taken, and a new one may follow in the next cycle.
+  // A word stays offered until it is taken, and a new one may follow in the next cycle. A run
+  // that drives the pins itself sets in_direct.
   always @(negedge core_clk) begin
-    if (sample_in_valid && !in_taken && in_sent < in_total) begin
-      sample_in_valid <= 1;
-    end else if (in_sent < in_total && chance(in_valid_percent)) begin
-      sample_in_valid <= 1;
-      sample_in_data <= in_words[in_sent];
-    end else begin
-      sample_in_valid <= 0;
+    if (!in_direct) begin
+      if (sample_in_valid && !in_taken && in_sent < in_total) begin
+        sample_in_valid <= 1;
+      end else if (in_sent < in_total && chance(in_valid_percent)) begin
+        sample_in_valid <= 1;
+        sample_in_data <= in_words[in_sent];
+      end else begin
+        sample_in_valid <= 0;
+      end
     end
   end
 
@@ -907,6 +916,7 @@ module izar_dsp_tb;
       "reset_core": run_reset_core();
       "reset_bus":  run_reset_bus();
       "reset_both": run_reset_both();
+      "overrun":    run_overrun();
       default:      stop_now($sformatf("unknown run %s", test_name));
     endcase
 

@@ -4,6 +4,7 @@ module izar_tb_port_checks (
   input logic        bus_clk,
   input logic        core_quiet,
   input logic        bus_quiet,
+  input logic        in_withdraw,
   input logic        bus_rst_n,
   input logic        s_axi_awvalid,
   input logic        s_axi_awready,
@@ -84,7 +85,7 @@ module izar_tb_port_checks (
     s_axi_awvalid && !s_axi_awready |=> s_axi_awvalid)
     else $error("bench dropped AWVALID");
 
-  assert property (@(posedge core_clk) disable iff (core_quiet)
+  assert property (@(posedge core_clk) disable iff (core_quiet || in_withdraw)
     sample_in_valid && !sample_in_ready |=> sample_in_valid && $stable(sample_in_data))
     else $error("bench changed the input word before it was taken");
 
