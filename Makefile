@@ -16,7 +16,7 @@ SHELL = bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place vectors model-test ci ci-signoff ci-flow check-sdc check-layout \
-  early check-floorplan check-floorplan-bad image clean-flow FORCE
+  early check-floorplan check-floorplan-bad check-sdc-bad image clean-flow FORCE
 
 OPENROAD = openroad -exit -no_init
 STAMPS = $(BUILD_DIR)/stamps
@@ -92,6 +92,19 @@ check-sdc: $(BUILD_DIR)/$(CI_STAGE)
 	$(call run,check_sdc_func,env CHECK_STAGE=$(CI_STAGE) CHECK_SDC=$(SDC_FUNC) $(OPENROAD) flow/check_sdc.tcl)
 	$(call run,check_sdc_shift,env CHECK_STAGE=$(CI_STAGE) CHECK_SDC=$(SDC_SHIFT) $(OPENROAD) flow/check_sdc.tcl)
 
+# The check must fail on a database with an unclocked flop and a spare flop clocked from logic.
+SDC_BAD_CASE = tests/cases/check_sdc_bad
+check-sdc-bad: $(BUILD_DIR)/$(CI_STAGE)
+	$(call run,damage_check_sdc,env CHECK_STAGE=$(CI_STAGE) BAD_DB=$(BUILD_DIR)/bad_check_sdc.odb \
+	  $(OPENROAD) $(SDC_BAD_CASE)/damage.tcl)
+	@if env CHECK_STAGE=bad_check_sdc.odb CHECK_SDC=$(SDC_FUNC) $(OPENROAD) flow/check_sdc.tcl \
+	    > $(LOGS)/check_sdc_bad.log 2>&1; then \
+	  echo "check_sdc passed a damaged database"; exit 1; fi
+	@while read -r line; do \
+	  grep -qF "$$line" $(LOGS)/check_sdc_bad.log || { echo "check_sdc missed: $$line"; exit 1; }; \
+	done < $(SDC_BAD_CASE)/expected_failures.txt
+	@echo "check_sdc failed the damaged database as expected"
+
 check-layout: $(BUILD_DIR)/$(CI_STAGE)
 	$(call run,check_layout,env CHECK_STAGE=$(CI_STAGE) $(OPENROAD) flow/check_layout.tcl)
 
@@ -129,13 +142,15 @@ ci: model-test ci-signoff ci-flow
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci-flow: check-sdc check-layout early check-floorplan check-floorplan-bad
+ci-flow: check-sdc check-sdc-bad check-layout early check-floorplan check-floorplan-bad
 
-# Layout picture for the run records
+# Layout picture for the run records, spare cells highlighted
 IMAGE_STAGE ?= 3_place.odb
 IMAGE_FILE ?= runs/$(DESIGN)_place.png
+IMAGE_HIGHLIGHT ?= spare_*
 image: $(BUILD_DIR)/$(IMAGE_STAGE)
-	$(call run,image,env IMAGE_STAGE=$(IMAGE_STAGE) IMAGE_WIDTH=640 IMAGE_FILE=$(BUILD_DIR)/image.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/image.tcl)
+	$(call run,image,env IMAGE_STAGE=$(IMAGE_STAGE) IMAGE_WIDTH=640 IMAGE_FILE=$(BUILD_DIR)/image.png \
+	  IMAGE_HIGHLIGHT='$(IMAGE_HIGHLIGHT)' QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/image.tcl)
 	@mkdir -p $(dir $(IMAGE_FILE))
 	convert $(BUILD_DIR)/image.png -colors 16 $(IMAGE_FILE)
 

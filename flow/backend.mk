@@ -87,7 +87,12 @@ $(COPIED_VIEWS):
 	@mkdir -p $(@D)
 	cp $< $@
 
-VIEWS = $(COPIED_VIEWS) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
+# Spare-cell map for metal-only changes at the top level
+$(VIEWS_DIR)/$(DESIGN)_spares.csv: $(BUILD_DIR)/6_final.odb scripts/spare_map.py scripts/spares.py
+	$(call run,7_spare_map,openroad -python -exit scripts/spare_map.py $< $@)
+
+VIEWS = $(COPIED_VIEWS) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
+  $(VIEWS_DIR)/$(DESIGN)_spares.csv
 include flow/views_sdc.mk
 
 cts: $(BUILD_DIR)/4_cts.odb

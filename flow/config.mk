@@ -69,13 +69,28 @@ export MACRO_STRIPE_LAYER = Metal5
 export MACRO_STRIPE_WIDTH = 2.0
 export MACRO_STRIPE_PITCH = 10.0
 export MACRO_STRIPE_OFFSET = 4.0
-PDN_SETTINGS = RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH STRAP_OFFSET MACRO_STRIPE_LAYER \
+export SRAM_GRID_HALO = 19
+PDN_SETTINGS = SRAM_GRID_HALO RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH STRAP_OFFSET MACRO_STRIPE_LAYER \
   MACRO_STRIPE_WIDTH MACRO_STRIPE_PITCH MACRO_STRIPE_OFFSET
 
 # Scan
 export SCAN_CHAINS_CORE = 7
 export SCAN_CHAINS_BUS = 1
 export SCAN_BAND = 20
+
+# Spare cells
+# Groups on a 200 um grid centred on the core, wherever a group fits three placement rows
+# (doc/floorplan.rst, Spare cells). RESET_B is held high, every other input low.
+export SPARE_PITCH = 200 200
+export SPARE_ROW_WIDTH = 26
+export SPARE_GROUP = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 \
+  sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_8 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+export SPARE_HIGH_PINS = RESET_B
+export SPARE_TIE_FANOUT = 8
+# Held by the floorplan check
+export SPARE_GROUPS = 36
+export SPARE_MAX_GAP = 210
+SPARE_SETTINGS = SPARE_PITCH SPARE_ROW_WIDTH SPARE_GROUP SPARE_HIGH_PINS SPARE_TIE_FANOUT TIE_HI TIE_LO
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -168,5 +168,5 @@ ci-eco: eco-source
 ECO_IMAGE_FILE = runs/$(DESIGN)_eco.png
 eco-image: $(ECO_DIR)/6_final.odb
 	$(call eco_run,image,$(ECO_ENV) IMAGE_STAGE=6_final.odb IMAGE_WIDTH=640 IMAGE_FILE=$(ECO_DIR)/image.png \
-	  IMAGE_HIGHLIGHT="$(ECO_PREFIX)*" QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/eco_image.tcl)
+	  IMAGE_HIGHLIGHT="$(ECO_PREFIX)*" IMAGE_HIGHLIGHT_NETS=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/image.tcl)
 	convert $(ECO_DIR)/image.png -colors 16 $(ECO_IMAGE_FILE)

@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 3_1_place_gp.odb
 set_dont_use $::env(DONT_USE)
+
+source [file join [file dirname [info script]] spares.tcl]
 estimate_parasitics -placement
 
 # Bank outputs

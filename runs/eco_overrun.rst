@@ -218,8 +218,14 @@ cells added / removed                       21 / 10
 nets rerouted by the ECO                    105
 ==========================  ==============  ==============
 
+The table above is run ``release_1_1_final``. The next one compares the two
+layouts before the order fix: release 1.0 as signed off at 5b65d58 with the ECO
+on it (run ``eco_dev``), and the first clean rebuild of 6440fd8 (run
+``release_1_1``). Times are in ns.
+
 ==========================  ==========  ==============  ==========  ==============
-Figure                      1.0 dev     1.0 rebuilt     1.1 dev     1.1 rebuilt
+Figure                      1.0         1.0             1.1         1.1
+                            eco_dev     release_1_1     eco_dev     release_1_1
 ==========================  ==========  ==============  ==========  ==============
 setup WNS (slow)            +0.358      +0.358          +0.362      +0.362
 hold WNS (fast)             +0.030      +0.032          +0.031      +0.033
