@@ -57,12 +57,10 @@ Byte addresses on the AXI4-Lite slave. Address bits 1:0 are ignored.
 Address          Name            Access
 ===============  ==============  ==================================================
 0x0000           ``CTRL``        write: bit 0 ``RUN``, bit 1 ``HALT``, bit 2
-                                 ``STEP``, bit 3 ``CLEAR_OVERRUN`` (from 1.1);
-                                 reads 0
+                                 ``STEP``, bit 3 ``CLEAR_OVERRUN``; reads 0
 0x0004           ``STATUS``      read only: bit 0 halted, bit 1 waiting, bit 2
-                                 error seen, bit 3 ``OVERRUN`` (from 1.1), bits
-                                 13:8 input FIFO words, bits 21:16 output FIFO
-                                 words
+                                 error seen, bit 3 ``OVERRUN``, bits 13:8 input
+                                 FIFO words, bits 21:16 output FIFO words
 0x0008           ``PC``          bits 10:0; write only while halted
 0x000C           ``IRQ_STATUS``  bits 2:0, write 1 to clear
 0x0010           ``IRQ_ENABLE``  bits 2:0
@@ -104,10 +102,9 @@ at the edge after the response is taken.
 Input overrun flag
 ------------------
 
-From release 1.1 on, ``STATUS`` bit 3 (``OVERRUN``) tells software that the
-core fell behind and held the input stream off. The decimator can hold a word
-only briefly, so a set flag means that samples may have been lost. In release
-1.0 the bit reads 0 and ``CTRL`` bit 3 has no effect.
+``STATUS`` bit 3 (``OVERRUN``) tells software that the core fell behind and
+held the input stream off. The decimator can hold a word only briefly, so a set
+flag means that samples may have been lost.
 
 ``OVERRUN`` sets at a ``core_clk`` rising edge at which ``sample_in_valid`` is
 1 and ``sample_in_ready`` is 0 because the input FIFO is full. Note that
@@ -127,3 +124,6 @@ alone does not.
 A ``STATUS`` read returns the flag as it stands in the ``core_clk`` cycle that
 ends with the edge at which the read is accepted (``ARVALID`` and ``ARREADY``
 both 1). A set or a clear at any earlier edge is seen by that read.
+
+The flag first appeared in release 1.1, and in release 1.0 ``STATUS`` bit 3
+reads 0 and ``CTRL`` bit 3 has no effect.

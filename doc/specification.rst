@@ -523,17 +523,17 @@ host traffic costs a block of eight FIR outputs at most 12 cycles. Program memor
 A register access is served in the ``core_clk`` cycle after the bus side
 raises its request, so it acts at the edge at which the AXI slave accepts the
 transfer (``AWREADY`` or ``ARREADY`` high with its valid). A ``CTRL`` write
-makes its ``RUN``, ``HALT``, ``STEP`` and, from release 1.1, ``CLEAR_OVERRUN``
-requests at that edge, and a register read samples the registers as they stand
-in the cycle that ends there.
+makes its ``RUN``, ``HALT``, ``STEP`` and ``CLEAR_OVERRUN`` requests at that
+edge, and a register read samples the registers as they stand in the cycle that
+ends there.
 
-From release 1.1, ``STATUS.OVERRUN`` records that the input stream was held
-off. It sets at every ``core_clk`` edge at which ``sample_in_valid`` is 1 while
-the input FIFO is full, and it is cleared by ``CTRL.CLEAR_OVERRUN`` or a core
-reset, with a set winning over a clear at the same edge. The first edge after
-the core leaves reset, at which ``sample_in_ready`` is still 0 with an empty
-FIFO, does not count. The flop sits on the always-on branch with the other
-status bits, so it sees held-off words while the core sleeps.
+``STATUS.OVERRUN`` records that the input stream was held off. It sets at every
+``core_clk`` edge at which ``sample_in_valid`` is 1 while the input FIFO is
+full, and it is cleared by ``CTRL.CLEAR_OVERRUN`` or a core reset, with a set
+winning over a clear at the same edge. The first edge after the core leaves
+reset, at which ``sample_in_ready`` is still 0 with an empty FIFO, does not
+count. The flop sits on the always-on branch with the other status bits, so it
+sees held-off words while the core sleeps.
 
 Clocks, resets and modes
 ------------------------

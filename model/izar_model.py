@@ -653,7 +653,6 @@ def run_program(program, inputs=(), fifo_depth=32, max_instructions=1_000_000, t
 
 # Input port and OVERRUN, one core_clk edge at a time
 
-RELEASES = ("1.0", "1.1")
 STATUS_HALTED = 1 << 0
 STATUS_OVERRUN = 1 << 3
 CTRL_CLEAR_OVERRUN = 1 << 3
@@ -664,17 +663,13 @@ CORE_RESET_RELEASE_EDGE = 2
 
 
 class InputPort:
-    """Input FIFO, sample_in_ready and the OVERRUN flag of release 1.1, edge by edge.
+    """Input FIFO, sample_in_ready and the OVERRUN flag, edge by edge.
 
-    The port starts out of reset with an empty FIFO and the flag clear. Release 1.0
-    has no flag, so its STATUS bit 3 stays 0 and CTRL bit 3 does nothing.
+    The port starts out of reset with an empty FIFO and the flag clear.
     """
 
-    def __init__(self, fifo_depth=32, release="1.1"):
-        if release not in RELEASES:
-            raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
+    def __init__(self, fifo_depth=32):
         self.fifo_depth = fifo_depth
-        self.release = release
         self.words = 0
         self.overrun = False
         self.in_reset = False
@@ -688,7 +683,7 @@ class InputPort:
 
     def status(self):
         """STATUS bit 3 as a read accepted at the next edge returns it."""
-        return STATUS_OVERRUN if self.overrun and self.release == "1.1" else 0
+        return STATUS_OVERRUN if self.overrun else 0
 
     def edge(self, core_pin=1, valid=False, ctrl_write=None, pops=0):
         """One core_clk rising edge, with the data of a CTRL write accepted at it and the
@@ -696,8 +691,7 @@ class InputPort:
         ready = self.ready
         held_off = valid and self.open and not ready
         clear = ctrl_write is not None and bool(ctrl_write & CTRL_CLEAR_OVERRUN)
-        if self.release == "1.1":
-            self.overrun = held_off or (self.overrun and not clear)
+        self.overrun = held_off or (self.overrun and not clear)
         if valid and ready:
             self.words += 1
         self.words = max(0, self.words - pops)

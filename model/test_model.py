@@ -381,14 +381,14 @@ def test_overrun_short_pin_pulse():
     assert port.overrun and port.words == 2
 
 
-def test_overrun_release_1_0():
-    port = izar_model.InputPort(fifo_depth=2, release="1.0")
+def test_overrun_clear_keeps_fifo():
+    port = izar_model.InputPort(fifo_depth=2)
     assert offer(port, 4) == [True, True, False, False]
-    assert not port.overrun and port.status() == 0
-    offer(port, 1, ctrl_write=0xF)
+    assert port.status() == izar_model.STATUS_OVERRUN
+    offer(port, 1, valid=False, ctrl_write=0xF)
     assert port.words == 2 and port.status() == 0
-    script = gen_vectors.overrun_script(release="1.0")
-    assert all(line >> 23 & 1 == 0 and line >> 17 & 1 == 0 for line in script.lines)
+    assert offer(port, 1) == [False]
+    assert port.status() == izar_model.STATUS_OVERRUN
 
 
 def test_overrun_script():
