@@ -100,3 +100,39 @@ The last row is a weakness of 1.0's bench, which stays as it is. It never
 checks that the next transfer waits for the edge after the write response is
 taken, so a slave that breaks this passes every 1.0 run. The mutant figures of
 the draw are unchanged (28 of 30, the same survivors).
+
+Release 1.2
+-----------
+
+Release 1.2 carries the overrun flag in the RTL and the bench themselves
+(commit f5c26e0), so sign-off draws the mutants from ``rtl/`` again. These
+files are the same as release 1.1's patched copy, and so is the draw. Its 53
+mutants, their lines and their verdicts match those of release 1.1's last
+sign-off run one for one. We ran ``signoff run --only
+lock,design,bench,coverage,mutants`` on commit 5cfb3a1, whose RTL and bench are
+those of f5c26e0, and every check passed:
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+bench                      11 of 11 runs pass, ``overrun`` among them
+coverage                   lines 99.4% (1,077 of 1,083), branches 98.3%
+                           (506 of 515)
+mutants, whole draw        28 of 30 caught (93.3%, bar 85%)
+mutants, control logic     20 of 20 caught (bar 70%), 3 more proved
+                           equivalent
+=========================  ==================================================
+
+The one mutant drawn in the flag's logic (number 2, ``!overrun_clear`` stuck at
+1) is caught by the ``overrun`` run. The survivors are those of release 1.1::
+
+    survivor 24: rtl/izar_decode.sv:306: u_core.u_fetch.instruction[20] stuck at 1 in 'case (major)',
+                 in the logic of u_core.u_control.accumulator_index
+    survivor 26: rtl/izar_host_port.sv:132: u_core.u_host_port.allowed stuck at 1 in
+                 '(state == STATE_WAIT) && allowed', in the logic of u_core.u_host_port.slot_next
+
+Number 24 sets the accumulator index that nothing reads for a dual MAC, and
+number 26 only opens the memory clock gate early, as described under *Left
+open*. Seeds 1 to 4 and the faults written by hand into the flag's logic were
+not run again, because the RTL and the bench have not changed since release
+1.1 measured them.
