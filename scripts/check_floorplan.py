@@ -2,11 +2,14 @@
 
 
 import fnmatch
+import math
 import re
 import sys
 import tomllib
 
 import odb
+
+import spares
 
 BANKS = {
     "u_xmem0": ("north", "west"), "u_pmem0": ("north", "centre"), "u_ymem0": ("north", "east"),
@@ -30,10 +33,11 @@ def check(name, good, detail):
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    text = re.sub(r"\\\n", " ", open(path).read())
+    for line in text.splitlines():
         match = re.match(r"\s*(?:export\s+)?([A-Z_]+)\s*\??=\s*(.*?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = re.sub(r"\s+", " ", match.group(2))
     return settings
 
 
@@ -200,9 +204,13 @@ def buffer_root(iterm):
     return net.getBTerms()[0].getName() if net is not None else None
 
 
-flops = {inst.getName(): inst for inst in cells if inst.findITerm("SCD") is not None}
-loose = [inst.getName() for inst in cells
-         if inst.findITerm("SCE") is not None and buffer_root(inst.findITerm("SCE")) != "scan_en"]
+spare_groups = spares.find_groups(block)
+spare_classes = spares.classes_of(spare_groups)
+spare_flops = {name for name, kind in spare_classes.items() if kind == spares.FLOP}
+flops = {inst.getName(): inst for inst in cells
+         if inst.findITerm("SCD") is not None and inst.getName() not in spare_flops}
+loose = [inst.getName() for inst in cells if inst.findITerm("SCE") is not None
+         and inst.getName() not in spare_flops and buffer_root(inst.findITerm("SCE")) != "scan_en"]
 check("scan enable", not loose, f"{len(loose)} SCE pins off scan_en {loose[:3]}")
 def scan_successors(net, index, seen=0):
     """SCD pins and scan outputs that a net reaches, through repair buffers and delay cells."""
@@ -257,10 +265,110 @@ for index in range(core_chains + bus_chains):
     if domain == "core_clk":
         lengths.append(len(members))
 unchained = sorted(set(flops) - set(chained))
-check("chain coverage", not unchained, f"{len(chained)} of {len(flops)} scan flops chained {unchained[:3]}")
+spare_chained = sorted(spare_flops & set(chained))
+for line in spares.class_lines(spare_classes):
+    print(line)
+check("chain coverage", not unchained and not spare_chained,
+      f"{len(set(chained) - spare_flops)} of {len(flops)} scan flops chained {unchained[:3]}"
+      f"{', spare flops in a chain ' + str(spare_chained[:3]) if spare_chained else ''}")
 if lengths:
     spread = (max(lengths) - min(lengths)) / max(lengths)
     check("chain balance", spread <= CHAIN_BALANCE, f"core_clk chains {min(lengths)} to {max(lengths)} flops")
+
+# Spare cells
+# Every group holds the cells of SPARE_GROUP and its own ties, one per SPARE_TIE_FANOUT input
+# pins of each polarity, and neighbours on the grid sit at most SPARE_MAX_GAP apart.
+missing_settings = [name for name in ("SPARE_GROUPS", "SPARE_MAX_GAP", "SPARE_GROUP", "SPARE_HIGH_PINS",
+                                      "SPARE_TIE_FANOUT", "TIE_LO", "TIE_HI") if name not in settings]
+if missing_settings:
+    check("spare settings", False, f"{missing_settings} not in {settings_path}")
+else:
+    expected = int(settings["SPARE_GROUPS"])
+    spare_count = sum(len(group.cells) for group in spare_groups)
+    check("spare groups", len(spare_groups) == expected,
+          f"{len(spare_groups)} groups of {spare_count} cells, {expected} expected")
+
+    # Cells of a group by name suffix, such as inv1 or tielo3
+    fanout = int(settings["SPARE_TIE_FANOUT"])
+    high_pins = settings["SPARE_HIGH_PINS"].split()
+    tie_low, tie_high = settings["TIE_LO"].split()[0], settings["TIE_HI"].split()[0]
+    group_cells = {}
+    kinds = {}
+    pins = {tie_low: 0, tie_high: 0}
+    unknown = []
+    for master_name in settings["SPARE_GROUP"].split():
+        master = db.findMaster(master_name)
+        if master is None:
+            unknown.append(master_name)
+            continue
+        kind = spares.kind_of(master_name)
+        kinds[kind] = kinds.get(kind, -1) + 1
+        group_cells[f"{kind}{kinds[kind]}"] = master_name
+        for mterm in master.getMTerms():
+            if mterm.getIoType() == "INPUT" and mterm.getSigType() not in spares.SUPPLY:
+                pins[tie_high if mterm.getName() in high_pins else tie_low] += 1
+    for master_name, count in pins.items():
+        for index in range(math.ceil(count / fanout)):
+            group_cells[f"{spares.kind_of(master_name)}{index}"] = master_name
+
+    wrong = [f"{name} of SPARE_GROUP not in the libraries" for name in unknown]
+    for group in spare_groups:
+        held = {inst.getName()[len(group.name) + 1:]: inst.getMaster().getName() for inst in group.cells}
+        wrong += [f"{group.name} lacks {name}" for name in sorted(set(group_cells) - set(held))]
+        wrong += [f"{group.name} has {name}" for name in sorted(set(held) - set(group_cells))]
+        wrong += [f"{group.name}_{name} is {held[name]}" for name in sorted(set(held) & set(group_cells))
+                  if held[name] != group_cells[name]]
+    ties = sum(1 for master_name in group_cells.values() if master_name in (tie_low, tie_high))
+    check("spare cells", not wrong and bool(spare_groups),
+          f"{len(group_cells)} per group, {len(group_cells) - ties} of SPARE_GROUP and {ties} ties, misses {wrong[:4]}")
+
+    # Neighbours one row or one column apart
+    centres = {(group.row, group.column): group for group in spare_groups}
+    gaps = []
+    for (row, column), group in centres.items():
+        for neighbour in (centres.get((row + 1, column)), centres.get((row, column + 1))):
+            if neighbour is not None:
+                gaps.append((math.dist(group.centre, neighbour.centre), group.name, neighbour.name))
+    limit = float(settings["SPARE_MAX_GAP"])
+    if gaps:
+        gap, first, second = max(gaps)
+        check("spare gap", gap <= limit, f"largest {gap:.1f} um, between {first} and {second}, at most {limit:g} um")
+    else:
+        check("spare gap", False, "no two groups are neighbours on the grid")
+
+    # Inputs on the group's own ties, outputs open
+    untied = []
+    driven = []
+    tied = 0
+    loads = {}
+    for group in spare_groups:
+        for inst in group.cells:
+            if group.classes[inst.getName()] == spares.TIE:
+                continue
+            for pin in spares.signal_pins(inst, "INPUT"):
+                tie = spares.tie_driver(pin.getNet())
+                polarity = tie_high if pin.getMTerm().getName() in high_pins else tie_low
+                own = tie is not None and tie.getName().startswith(group.name + "_")
+                if not own or tie.getMaster().getName() != polarity:
+                    untied.append(f"{inst.getName()}/{pin.getMTerm().getName()}")
+                    continue
+                tied += 1
+                loads[tie.getName()] = sum(1 for load in pin.getNet().getITerms() if load.isInputSignal())
+            for pin in spares.signal_pins(inst, "OUTPUT"):
+                net = pin.getNet()
+                if net is not None and (net.getBTerms() or len(net.getITerms()) > 1):
+                    driven.append(f"{inst.getName()}/{pin.getMTerm().getName()}")
+    crowded = sorted(f"{name} ({count} pins)" for name, count in loads.items() if count > fanout)
+    check("spare ties", not untied, f"{tied} inputs on {len(loads)} ties of their group, untied {untied[:4]}")
+    check("spare tie fanout", not crowded, f"at most {max(loads.values(), default=0)} pins per tie, "
+          f"limit {fanout}, over it {crowded[:3]}")
+    check("spare outputs", not driven, f"{len(driven)} outputs on a net {driven[:4]}")
+
+    loose_spares = [f"{inst.getName()} ({inst.getPlacementStatus()}{'' if inst.isDoNotTouch() else ', not dont_touch'})"
+                    for group in spare_groups for inst in group.cells
+                    if not inst.isDoNotTouch() or inst.getPlacementStatus() not in ("FIRM", "LOCKED")]
+    check("spare placement", not loose_spares,
+          f"{len(loose_spares)} cells not dont_touch and FIRM or fixed {loose_spares[:4]}")
 
 # Routing layers
 routing = limits.get("routing", {})

@@ -14,7 +14,6 @@ OWN_SPEF = $(foreach corner,slow fast,$(if $(wildcard $(OWN_STEM)_$(corner).spef
   $(if $(wildcard $(OWN_STEM).spef),--spef typical=$(OWN_STEM).spef)
 OWN_POWER_SPEF = $(if $(wildcard $(OWN_STEM).spef),--spef $(OWN_STEM).spef)
 PLACE_DB ?= $(BUILD_DIR)/3_place.odb
-OWN_NETLIST ?= $(BUILD_DIR)/1_synth.v
 OWN_CHAINS ?= $(BUILD_DIR)/reports/scan_chains.txt
 OWN_WORK = $(BUILD_DIR)/own
 OWN_REPORTS = $(BUILD_DIR)/reports
@@ -96,7 +95,7 @@ WORKLOAD_WORK = $(OWN_WORK)/idle_power
 WORKLOAD_RESULT = $(WORKLOAD_WORK)/workload.json
 WORKLOAD_INPUTS = $(OWN_DB) $(wildcard $(OWN_STEM).spef) $(SDC_FUNC) $(DESIGN_JSON) $(wildcard tb/*) \
   $(wildcard tests/cases/gen/*) $(addprefix scripts/,idle_power.py idle_power.tcl gated_flops.py simulation.py \
-  power_dump.sv write_netlist.tcl parasitics.tcl)
+  spares.py power_dump.sv write_netlist.tcl parasitics.tcl)
 
 $(WORKLOAD_WORK)/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -134,13 +133,14 @@ own-idle-power-bad:
 	$(call own_check_bad,idle_power,python3 scripts/idle_power.py check $(OWN_WORK)/idle_power_bad/workload.json,\
 	  tests/cases/idle_power_bad/expected_failures.txt)
 
-# Control outputs after reset, four-state
+# Control outputs after reset, four-state, on the database's own netlist
 own-reset-x:
-	$(call own_check,reset_x,python3 scripts/reset_x.py $(OWN_NETLIST) --work $(OWN_WORK)/reset_x)
+	$(call own_check,reset_x,python3 scripts/reset_x.py $(OWN_DB) --work $(OWN_WORK)/reset_x)
 
 own-reset-x-bad:
-	python3 tests/cases/reset_x_bad/damage.py $(OWN_NETLIST) $(OWN_WORK)/bad_reset_x.v
-	$(call own_check_bad,reset_x,python3 scripts/reset_x.py $(OWN_WORK)/bad_reset_x.v \
+	$(call run,damage_reset_x,env CHECK_DB=$(OWN_DB) BAD_DB=$(OWN_WORK)/bad_reset_x.odb \
+	  $(OPENROAD) tests/cases/reset_x_bad/damage.tcl)
+	$(call own_check_bad,reset_x,python3 scripts/reset_x.py $(OWN_WORK)/bad_reset_x.odb \
 	  --work $(OWN_WORK)/reset_x_bad,tests/cases/reset_x_bad/expected_failures.txt)
 
 # Scan shift through every chain

@@ -9,6 +9,8 @@ import sys
 
 import odb
 
+import spares
+
 MINIMUM_SHARE = 90.0
 FLOP = re.compile(r"sg13g2_s?df")
 GATE = re.compile(r"sg13g2_s?lgcp_")
@@ -72,7 +74,9 @@ def net_branch(net):
 
 
 instances = list(block.getInsts())
-flops = [inst for inst in instances if FLOP.match(inst.getMaster().getName())]
+spare_classes = spares.classes_of(spares.find_groups(block))
+flops = [inst for inst in instances
+         if FLOP.match(inst.getMaster().getName()) and spare_classes.get(inst.getName()) != spares.FLOP]
 macros = [inst for inst in instances if inst.getMaster().isBlock()]
 branch_of = {}
 traced = {}
@@ -138,13 +142,17 @@ if args.branches:
             mask = cell_masks.get(name, 0)
             branch_of[name] = next((branch for bit, branch in enumerate(BRANCHES) if mask >> bit & 1), "no clock")
     flop_names = {inst.getName() for inst in flops}
+
+    # Spare cells hold still on their ties, so they get a row of their own.
     with open(args.branches, "w") as file:
         for inst in instances:
             name = inst.getName()
-            kind = ("flop" if name in flop_names else "macro" if inst.getMaster().isBlock()
+            spare = spare_classes.get(name) in spares.SPARE
+            kind = ("spare flop" if spare_classes.get(name) == spares.FLOP else "spare" if spare
+                    else "flop" if name in flop_names else "macro" if inst.getMaster().isBlock()
                     else "clock" if name in clock_cells else "physical" if PHYSICAL.match(inst.getMaster().getName())
                     else "data")
-            file.write(f"{name}\t{branch_of[name] or 'no clock'}\t{kind}\n")
+            file.write(f"{name}\t{'spare' if spare else branch_of[name] or 'no clock'}\t{kind}\n")
     print(f"gated_flops: branches of {len(instances)} instances in {args.branches}")
     sys.exit(0)
 
@@ -166,6 +174,8 @@ for problem in problems[:10]:
     print(f"FAIL trace {problem}")
 
 print(f"database {args.database}")
+for line in spares.class_lines(spare_classes):
+    print(line)
 counts = {branch: sum(1 for inst in flops if branch_of[inst.getName()] == branch) for branch in BRANCHES[:4]}
 print("flops by branch: " + ", ".join(f"{branch} {count}" for branch, count in counts.items()))
 share = 100.0 * behind_gates / len(flops)

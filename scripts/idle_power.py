@@ -8,14 +8,16 @@ import os
 import re
 import sys
 
+import spares
 from simulation import HERE, SRAM_MODELS, fail, need_files, run, write_cell_models, write_netlist
 
 IDLE_LIMIT_PCT = 15.0
 WINDOWS = ("active", "idle")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
-BRANCHES = ("always on", "memory gate", "pipeline gate", "bus side", "no clock")
+BRANCHES = ("always on", "memory gate", "pipeline gate", "bus side", "no clock", "spare")
 BRANCH_LABELS = {"always on": "always on (core_clk)", "memory gate": "memory gate", "pipeline gate": "pipeline gate",
-                 "bus side": "bus side (bus_clk)", "no clock": "no clock (test pins, ties)"}
+                 "bus side": "bus side (bus_clk)", "no clock": "no clock (test pins, ties)",
+                 "spare": "spare cells (tied off)"}
 WINDOW_NAMES = {"active": "workload", "idle": "idle"}
 
 parser = argparse.ArgumentParser()
@@ -169,7 +171,7 @@ def measure():
                     continue
                 row = table[branch]
                 row["cells"] += kind != "physical"
-                row["flops"] += kind == "flop"
+                row["flops"] += kind in ("flop", "spare flop")
                 row["dynamic_mw"] += internal + switching
                 row["leakage_mw"] += leakage
                 if kind == "clock":
@@ -193,6 +195,9 @@ def measure():
             if name not in result["flops"]:
                 fail(f"no clock activity for the flop {name}")
             result["flops"][name]["branch"] = branch
+    result["spare_flops"] = sorted(name for name, (branch, kind) in branches.items() if kind == "spare flop")
+    result["spare_flops_in_use"] = sorted(name for name, (branch, kind) in branches.items()
+                                          if kind == "flop" and spares.GROUP_NAME.match(name))
     with open(result_path, "w") as file:
         json.dump(result, file, indent=1)
     print(f"idle_power: workload run written to {result_path}")
@@ -205,6 +210,8 @@ def check():
         active, idle = (result["windows"][window] for window in WINDOWS)
     except KeyError:
         fail(f"{args.result} holds no workload and idle windows")
+    if "spare_flops" not in result:
+        fail(f"{args.result} lists no spare flops, so it is older than this check and must be measured again")
     estimate = "estimated" in (active["parasitics"], idle["parasitics"])
     period_ns = 2.0e9 / result["port_hz"]["core_clk"]
 
@@ -240,6 +247,11 @@ def check():
           f"{active['standard_mw']:11.3f}")
     print(f"{'SRAM macros (memory gate)':28} {'':6} {'':6} {'':13} {'':9} {idle['macro_mw']:8.3f} {'':6} "
           f"{active['macro_mw']:11.3f}")
+    print()
+    classes = dict.fromkeys(result["spare_flops"], spares.FLOP)
+    classes.update(dict.fromkeys(result["spare_flops_in_use"], spares.FLOP_IN_USE))
+    for line in spares.class_lines(classes, "counted in their clock branch"):
+        print(line)
     print()
 
     ratio = 100.0 * idle["standard_mw"] / active["standard_mw"]

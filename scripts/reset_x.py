@@ -5,14 +5,15 @@ import os
 import re
 import sys
 
-from simulation import HERE, SRAM_MODELS, fail, need_files, run, write_cell_models
+import spares
+from simulation import HERE, SRAM_MODELS, fail, need_files, run, write_cell_models, write_netlist
 
 parser = argparse.ArgumentParser()
-parser.add_argument("netlist", help="synthesized or final Verilog netlist of izar_dsp")
+parser.add_argument("database", help="placed or routed database of izar_dsp")
 parser.add_argument("--work", required=True)
 args = parser.parse_args()
 
-need_files(args.netlist)
+need_files(args.database)
 libraries = os.environ.get("TYPICAL_LIBS", "").split()
 if not libraries:
     fail("TYPICAL_LIBS is not set")
@@ -20,13 +21,21 @@ os.makedirs(args.work, exist_ok=True)
 cells = os.path.join(args.work, "cells.v")
 write_cell_models(libraries[0], cells)
 
+# The layout's netlist holds the scan stitching, clock tree, repairs and spare cells that
+# the synthesized one lacks.
+netlist = os.path.join(args.work, "netlist.v")
+write_netlist(args.database, netlist)
+classes = spares.listed(args.database, args.work)
+
 # Simulation
 simulation = os.path.join(args.work, "reset_x.vvp")
 run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "izar_reset_x_bench", "-o", simulation, cells, *SRAM_MODELS,
-     args.netlist, os.path.join(HERE, "reset_x_bench.sv")], 300, os.path.join(args.work, "compile.log"))
+     netlist, os.path.join(HERE, "reset_x_bench.sv")], 300, os.path.join(args.work, "compile.log"))
 transcript = run(["vvp", "-n", simulation], 600, os.path.join(args.work, "reset_x.log"))
 
-print(f"netlist {args.netlist}, Icarus with every flop, latch and memory word unknown at start")
+print(f"database {args.database}, its netlist in Icarus with every flop, latch and memory word unknown at start")
+for line in spares.class_lines(classes, "simulated like the other flops", "stay unknown with open outputs"):
+    print(line)
 for line in transcript.splitlines():
     if line.startswith("FAIL") or re.match(r"\d+ (cycles unknown|reads)", line):
         print(line)

@@ -5,6 +5,7 @@ import os
 import re
 import sys
 
+import spares
 from simulation import HERE, SRAM_MODELS, fail, need_files, run, write_cell_models, write_netlist
 
 CHAINS = 8
@@ -31,11 +32,12 @@ for line in open(args.chains):
 if sorted(lengths) != list(range(CHAINS)):
     fail(f"{args.chains} lists chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
 
+# Scan flops of the netlist, spare flops aside
 netlist = os.path.join(args.work, "netlist.v")
 write_netlist(args.database, netlist)
-scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", open(netlist).read(), re.M))
-if scan_flops != sum(lengths.values()):
-    fail(f"{args.chains} lists {sum(lengths.values())} flops, the netlist has {scan_flops} scan flops")
+classes = spares.listed(args.database, args.work)
+names = [name.lstrip("\\") for name in re.findall(r"^\s*sg13g2_sdf\w+\s+(\S+)", open(netlist).read(), re.M)]
+scan_flops = [name for name in names if classes.get(name) != spares.FLOP]
 
 # Shift
 cells = os.path.join(args.work, "cells.v")
@@ -51,10 +53,18 @@ results = dict((int(chain), (int(length), int(errors))) for chain, length, error
 if "SCAN DONE" not in transcript.splitlines() or sorted(results) != list(range(CHAINS)):
     fail(f"the simulation ended early, see {args.work}/scan_shift.log")
 print(f"database {args.database}, shift mode at 25 MHz on both clocks, 64 bits through each chain")
+for line in spares.class_lines(classes, "counted with the scan flops"):
+    print(line)
 for line in transcript.splitlines():
     if re.match(r"chain \d+: bit", line):
         print(line)
 failures = 0
+if len(scan_flops) != sum(lengths.values()):
+    failures += 1
+    print(f"FAIL chain coverage: the netlist has {len(scan_flops)} scan flops besides the spare flops, "
+          f"{args.chains} lists {sum(lengths.values())} in the chains")
+else:
+    print(f"PASS chain coverage: {len(scan_flops)} scan flops besides the spare flops, all in the chains")
 for chain in range(CHAINS):
     length, errors = results[chain]
     good = errors == 0

@@ -1,5 +1,6 @@
 # A database in which the middle flop of chain 5 has its scan enable tied low, so that the
-# chain loses its bits there, which scan_shift.py must find
+# chain loses its bits there, and a spare flop is clocked by core_clk outside every chain,
+# which scan_shift.py must both find
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(SRAM_LEF)
@@ -39,5 +40,19 @@ $tie setPlacementStatus PLACED
 [$victim findITerm SCE] disconnect
 [$victim findITerm SCE] connect $low
 puts "chain 5: [llength $chain] flops, scan enable of [$victim getName] tied low"
+
+# A spare flop on core_clk, as an ECO would connect it
+set spare [$block findInst spare_r1_c0_sdfrbpq0]
+if {$spare eq "NULL"} {
+  error "no spare flop spare_r1_c0_sdfrbpq0 in $::env(CHECK_DB)"
+}
+set clock_pin [$spare findITerm CLK]
+$spare setDoNotTouch 0
+if {[$clock_pin getNet] ne "NULL"} {
+  [$clock_pin getNet] setDoNotTouch 0
+  $clock_pin disconnect
+}
+$clock_pin connect [[$block findBTerm core_clk] getNet]
+puts "[$spare getName] clocked by core_clk"
 
 write_db $::env(BAD_DB)
