@@ -111,52 +111,29 @@ cells connects their supplies again.
 Rails beside the banks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off of release 1.0 reads a static drop of 0.40 mV (0.03%) on VDD and
-2.70 mV (0.23%) on VSS, although the two nets have the same straps and carry
-the same 29.6 mA (35.5 mW at 1.20 V, of which the six banks draw 15.0 mW). The
-difference comes from two VSS rails that miss most of their via stacks.
+The bank grid (``sram``) has a halo of 19 um, 1 um less than the placement
+halo (``SRAM_GRID_HALO`` in ``flow/config.mk``). pdngen treats the halo as an
+obstruction and leaves out any via stack that comes too close to it. The rail
+nearest each bank row (y = 223.02 um above the south row, y = 1024.38 um below
+the north row) has its centre line 0.34 um outside the 20 um halo line, and the
+Metal5 pad of its stack would be only 0.03 um from that line, less than the
+Metal5 spacing of 0.21 um. With a 20 um halo, as in releases 1.0 and 1.1, these
+two rails got stacks only in the gaps between the banks (six each instead of
+27), and both are VSS, since the rails alternate from VSS at the core's lower
+edge. Sign-off then read 2.70 mV on VSS against 0.40 mV on VDD, with the worst
+node at the east end of the rail above Y1, 430 um from its last stack.
 
-pdngen treats the bank grid's 20 um halo as an obstruction and leaves out a
-via stack that comes too close to it. The rail nearest each bank row
-(y = 223.02 um above the south row, y = 1024.38 um below the north row) has its
-centre line 0.34 um outside the halo line, and the Metal5 pad of its stack is
-only 0.03 um outside, less than the Metal5 spacing of 0.21 um. So these two
-rails get stacks only in the gaps between the banks, six each instead of 27.
-They are both VSS because the rails alternate from VSS at the core's lower
-edge, and these are rail 56 and rail 268. Above Y1 the rail runs 430 um from
-its last stack (x = 1170.08 um) to the east end of the core, and the cells of
-that row (among them Y1's read data buffers) send 51 uA along it. The 0.44 um
-Metal1 adds 2.43 mV over that length. The worst VSS node is at
-(1599.84, 223.02) um, and the rail below the north row reaches 2.60 mV at its
-east end. The worst VDD node lies in the logic at (822.72, 483.84) um.
+At 19 um the grid gets exactly the 42 missing stacks (210 vias from Metal1 to
+TopMetal1), and no other stack of either net is added or lost (a comparison of
+every special via of the two grids). The stacks come back for any halo up to
+19.8 um and are still missing at 19.9 um, which fits the Metal5 spacing. Cells
+stay 20 um from the banks, since the rows are cut by the placement halo.
 
-The feed points are not the cause. Each of the 234 VDD and 216 VSS points lies
-on a TopMetal1 strap of its own net, and the VSS drop stays the same when the
-points move or when every node of the straps is fed. The table gives the worst
-drop of runs of ``analyze_power_grid`` on the release 1.0 layout, with the
-workload's instance powers and the layer resistances of the sign-off run.
-
-==========================================================  ========  ========
-Feed points and grid                                        VDD       VSS
-==========================================================  ========  ========
-sign-off's points, release 1.0 grid                         0.404 mV  2.703 mV
-each net's points moved to the other net's rows             0.438 mV  2.704 mV
-every TopMetal1 node of the net fed                         0.404 mV  2.698 mV
-sign-off's points, the 42 missing VSS stacks added          0.404 mV  0.528 mV
-==========================================================  ========  ========
-
-The solver ignores a feed point whose 5 um square covers no node of its net,
-so sign-off stretches such a square along its strap to the nearest node. That
-stretches 94 of the VDD squares by at most 1.3 um and none of the VSS squares.
-Without it those VDD points are lost and VDD reads 0.60 mV.
-
-With a bank-grid halo of 19 um (the ``-halo`` of the ``sram`` grid) pdngen
-adds exactly the 42 missing stacks and changes nothing else in the grid, and
-VSS reads 0.53 mV, with its worst node in the logic like that of VDD. The
-stacks come back for any halo up to 19.8 um and are still missing at 19.9 um,
-which fits the Metal5 spacing. Release 1.0 keeps its grid, since 2.70 mV is
-well inside the block's 12 mV share (Integration notes, Power grid), and the
-new stacks change the database that every later stage starts from.
+Each of the 234 VDD and 216 VSS feed points lies on a TopMetal1 strap of its
+own net. The solver ignores a feed point whose 5 um square covers no node of
+its net, so sign-off stretches such a square along its strap to the nearest
+node. That stretches 94 of the VDD squares by at most 1.3 um and none of the
+VSS squares.
 
 Scan chains
 -----------
@@ -178,6 +155,60 @@ Chain   Clock     Flops
 The bus side holds fewer flops than planned, so chain 0 is a seventh as long as
 the others. The shift time is set by the core_clk chains (the own scan-shift
 check counts 639 and 640 flops on the routed layout).
+
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a later change can be
+made on Metal1 to Metal5 alone. They sit in 36 identical groups on a grid of
+200 um by 200 um centred on the core. A grid point gets a group wherever the
+group fits whole in three placement rows, which gives 8 columns by 4 rows in
+the band of logic and one group in each of the four gaps between the banks. No
+two neighbouring groups are more than 200 um apart, so no standard cell lies
+more than about 140 um from a group, and the gap groups serve the AXI slave and
+the logic at the bank pins.
+
+A group is sized on release 1.1's change, which needed 20 gates (inverters,
+NAND2, NOR2, NOR3, OAI21, AOI22) and one scan flop with reset. Two or three
+neighbouring groups hold such a change.
+
+==================  =====  =================================================
+Cell                Count  Inputs
+==================  =====  =================================================
+sg13g2_inv_1        2      A low
+sg13g2_nand2_1      1      A, B low
+sg13g2_nor2_1       1      A, B low
+sg13g2_xor2_1       1      A, B low
+sg13g2_mux2_1       1      A0, A1, S low
+sg13g2_a21oi_1      1      A1, A2, B1 low
+sg13g2_o21ai_1      1      A1, A2, B1 low
+sg13g2_buf_8        1      A low, the strong driver for a long new net
+sg13g2_sdfrbpq_1    2      CLK, D, SCD, SCE low, RESET_B high
+sg13g2_tielo        4      drive the low inputs, at most eight each
+sg13g2_tiehi        1      drives both RESET_B pins
+==================  =====  =================================================
+
+AND2 and OR2 are left out, because a NAND2 or NOR2 with a spare inverter gives
+them. The 396 spare gates and flops are 1.45% of the 27,240 logic cells, and
+with their 180 tie cells the groups take 9,470 um2 (69.6 um of cells in three
+rows of 3.78 um each).
+
+``flow/spares.tcl`` places the groups after global placement and before the
+clock tree, snapped to sites in the rows' own orientation. The cells are
+``FIRM``, so the detailed placer legalizes the logic around them and never
+moves them, and ``dont_touch``, so that no repair, resizing or sweep takes
+them. Their outputs are open. A spare flop's clock input is tied low, so it is
+off both clock trees and costs neither clock power nor skew, and its reset is
+held inactive. Spare flops are in no scan chain. Cells and tie nets are named
+after their group (``spare_r1_c3_nand20``, ``spare_r1_c3_tielo2_net``), with
+row 0 at the south and column 0 at the west.
+
+To use a spare, the top level's ECO cuts the input's tie connection on Metal1
+or Metal2 and routes the new net to it. A spare flop needs a clock leaf with
+room under the fanout limit of eight, since the tree fills many leaves to that
+limit, and the clock-tree, gated-flop and scan checks count it again once it is
+clocked. ``make views`` writes the map of every spare cell (instance,
+cell, x, y, group) as ``izar_dsp_spares.csv`` beside the other views.
 
 Clock trees
 -----------

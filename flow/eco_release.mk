@@ -157,7 +157,7 @@ eco-views: $(ECO_VIEWS)
 ECO_OWN_CHECKS = clock-tree gated-flops idle-power reset-x scan-shift views-sdc
 eco-own-checks: $(ECO_DIR)/6_final.odb $(ECO_DIR)/reports/scan_chains.txt
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" OWN_DB=$(ECO_DIR)/6_final.odb \
-	  OWN_NETLIST=$(ECO_DIR)/1_synth.v OWN_CHAINS=$(ECO_DIR)/reports/scan_chains.txt OWN_WORK=$(ECO_DIR)/own \
+	  OWN_CHAINS=$(ECO_DIR)/reports/scan_chains.txt OWN_WORK=$(ECO_DIR)/own \
 	  OWN_REPORTS=$(ECO_DIR)/reports LOGS=$(ECO_LOGS) OWN_VIEWS_BUILD=$(ECO_DIR) OWN_VIEWS_REPORT=build/signoff/$(ECO_NAME)/report.json
 
 # CI: the patched bench

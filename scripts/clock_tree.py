@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+import spares
 from simulation import HERE, fail, need_files, run
 
 INSERTION_LIMIT = 2.7
@@ -73,6 +74,12 @@ sessions = [(corner, mode) for corner in libraries for mode in modes]
 with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
     outputs = dict(zip(sessions, pool.map(session, sessions)))
 
+# Spare flops have their clock pin tied off, so they are no sinks. Once an ECO clocks one,
+# it is a sink like any other.
+classes = spares.listed(args.database, args.work)
+for line in spares.class_lines(classes, "counted with the sinks"):
+    print(line)
+
 print(f"database {args.database}")
 print(f"limits: insertion {INSERTION_LIMIT} ns, skew {SKEW_LIMIT} ns, late rising arrival with the SDC's derate")
 for (corner, mode), output in outputs.items():
@@ -92,7 +99,8 @@ for (corner, mode), output in outputs.items():
             elif fields[0] == "tree":
                 tree.setdefault(fields[1], []).append((float(fields[3]), fields[2]))
             elif fields[0] == "unclocked":
-                unclocked.append(fields[1])
+                if classes.get(fields[1].rpartition("/")[0]) != spares.FLOP:
+                    unclocked.append(fields[1])
             elif fields[0] == "parasitics":
                 parasitics = " ".join(fields[1:])
             else:

@@ -1,5 +1,5 @@
 # A placed or routed database with 20 delay cells in front of X0's clock pin, which
-# clock_tree.py must report as late
+# clock_tree.py must report as late, and a spare flop taken off its tie but left unclocked
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(SRAM_LEF)
@@ -21,5 +21,11 @@ for {set index 0} {$index < 20} {incr index} {
   [$cell findITerm X] connect $net
 }
 $clock_pin connect $net
+
+# A spare flop whose clock pin has left its tie and hangs open
+set spare [$block findInst spare_r2_c3_sdfrbpq0]
+$spare setDoNotTouch 0
+[[$spare findITerm CLK] getNet] setDoNotTouch 0
+[$spare findITerm CLK] disconnect
 
 write_db $::env(BAD_DB)
