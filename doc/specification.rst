@@ -651,3 +651,8 @@ The RTL is frozen at commit 6341786, where placement first met the target of
 outline was derived from that netlist and is fixed (see the floorplan
 document). A later RTL change needs a reason from a report, a review finding
 or a failing test, named in its commit.
+
+The one change since the freeze is the input overrun flag of release 1.1
+(``STATUS.OVERRUN`` and ``CTRL.CLEAR_OVERRUN``). Release 1.1 added it as an ECO
+on the layout of 1.0, and from release 1.2 it is part of the RTL (commit
+f5c26e0), which then synthesizes to 27,240 logic cells at the same outline.
