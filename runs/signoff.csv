@@ -1,41 +1,21 @@
 name,figure,value
-izar_dsp,bench_active_end_ns,671954
-izar_dsp,bench_active_start_ns,662158
+izar_dsp,bench_active_end_ns,671929
+izar_dsp,bench_active_start_ns,662133
 izar_dsp,bench_branch_target_cycles,4
 izar_dsp,bench_fir_cycles_per_sample,37.62
-izar_dsp,bench_idle_end_ns,698529
-izar_dsp,bench_idle_start_ns,673107
+izar_dsp,bench_idle_end_ns,698512
+izar_dsp,bench_idle_start_ns,673090
 izar_dsp,bench_mac_stall_cycles,0
-izar_dsp,cell_area_um2,608526
+izar_dsp,cell_area_um2,622816
 izar_dsp,core_area_um2,1.9476e+06
 izar_dsp,die_area_um2,2.00881e+06
-izar_dsp,excepted_endpoints,8876
+izar_dsp,excepted_endpoints,8878
 izar_dsp,exceptions,8
-izar_dsp,hold_slack_ns,0.031865
+izar_dsp,hold_slack_ns,0.096427
 izar_dsp,max_delays_ns,24
 izar_dsp,period_ns,8.474
-izar_dsp,power_mw,35.5385
-izar_dsp,setup_slack_ns,0.358161
-izar_dsp,synth_cells,35376
-izar_dsp,timed_endpoints,28454
-izar_dsp,wire_length_um,2.18339e+06
-izar_dsp_eco,bench_active_end_ns,671929
-izar_dsp_eco,bench_active_start_ns,662133
-izar_dsp_eco,bench_branch_target_cycles,4
-izar_dsp_eco,bench_fir_cycles_per_sample,37.62
-izar_dsp_eco,bench_idle_end_ns,698512
-izar_dsp_eco,bench_idle_start_ns,673090
-izar_dsp_eco,bench_mac_stall_cycles,0
-izar_dsp_eco,cell_area_um2,608673
-izar_dsp_eco,core_area_um2,1.9476e+06
-izar_dsp_eco,die_area_um2,2.00881e+06
-izar_dsp_eco,excepted_endpoints,8878
-izar_dsp_eco,exceptions,8
-izar_dsp_eco,hold_slack_ns,0.032925
-izar_dsp_eco,max_delays_ns,24
-izar_dsp_eco,period_ns,8.474
-izar_dsp_eco,power_mw,35.5959
-izar_dsp_eco,setup_slack_ns,0.363233
-izar_dsp_eco,synth_cells,35183
-izar_dsp_eco,timed_endpoints,28460
-izar_dsp_eco,wire_length_um,2.18794e+06
+izar_dsp,power_mw,35.5357
+izar_dsp,setup_slack_ns,0.363558
+izar_dsp,synth_cells,35183
+izar_dsp,timed_endpoints,28460
+izar_dsp,wire_length_um,2.19333e+06
