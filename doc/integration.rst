@@ -8,9 +8,9 @@ TopMetal2 grid. This note gives what the top level must provide and check, and
 what it can rely on. The ports and registers are in the interface document, and
 the timing figures are derived in the timing constraints document.
 
-The figures come from the signed-off layout, built by ``make signoff`` on a
-clean checkout of commit c58fcf7 (run ``closure_final`` in the run table), on
-which the committed views were also built.
+The figures come from the layout of release 1.2, built by ``make signoff`` on
+a clean checkout of commit ebbe247 (run ``release_1_2`` in the run table), and
+the committed views are those of that layout.
 
 Views
 -----
@@ -35,6 +35,9 @@ corner                    ``izar_dsp_func_fast.sdc``,   session for each file wi
                           ``izar_dsp_shift_fast.sdc``
 SPEF, slow and fast       ``izar_dsp_slow.spef``,       extraction of the final layout, capacitance
                           ``izar_dsp_fast.spef``        scaled by 1.12 and 0.88
+Spare-cell map            ``izar_dsp_spares.csv``       ``scripts/spare_map.py``: instance, cell, x, y
+                                                        (um, lower-left corner) and group of every
+                                                        free spare cell, ties included
 Manifest                  ``manifest.txt``              ``scripts/manifest.py``: size, sha256 and the
                                                         commit that built each view
 ========================  ============================  =============================================
@@ -42,21 +45,20 @@ Manifest                  ``manifest.txt``              ``scripts/manifest.py``:
 The LEF and both Liberty views are also committed under ``views/``, each with
 its generator named on its first line, and the sign-off check ``rebuilt``
 compares them with the ones that a clean build writes. The committed copies
-are those of the signed-off layout. They were written again at commit 36b4fd2,
-once the clock stage took the bank registers in a fixed order. Against the
-copies handed off with 5b65d58, no arc moved by more than 4.3 ps and one pin
-capacitance (``sample_in_data[7]``) by 0.2 fF.
+are release 1.2's, from commit ebbe247. The LEF has not changed since
+release 1.0, so a top level placed around 1.0 or 1.1 takes 1.2 without a
+change to its floorplan, but it must time the block again with the new Liberty
+views. The views of releases 1.0 and 1.1 stay at commit 6f426ff, under
+``views/`` and ``views/release_1_1/`` there.
 
-Release 1.1 is the same block with the input overrun flag added by an ECO on
-release 1.0's layout. ``make eco-views`` writes its views, the same set, into
-``build/izar_dsp_eco/views/``, and its LEF and Liberty views are committed
-under ``views/release_1_1/``. Ports, pins and outline are frozen by its
-sign-off, so its LEF equals release 1.0's and a top level placed around 1.0
-takes 1.1 unchanged. Its Liberty arcs differ from 1.0's mainly at the two
-handshake pins that the flag reads, by up to 60 ps at the slow corner
-(``sample_in_ready`` clock-to-output) and 32 ps at the fast one
-(``sample_in_valid`` constraints), and by at most 5 ps elsewhere. The figures in this note
-are release 1.0's, and release 1.1's are in the release notes.
+Against 1.1 the Liberty arcs moved most at the inputs that now carry hold
+buffers (``sg13g2_dlygate4sd3_1``), where at the slow corner the setup
+requirement rose and the hold requirement fell by up to 1.47 ns on the AXI
+address inputs (``s_axi_araddr[7]``, setup from -1.33 to +0.14 ns) and 1.12 ns
+on ``sample_in_data`` (0.60 and 0.45 ns at the fast corner). Every other input
+moved by at most 0.66 ns (``scan_in``) and every clock-to-output delay by at
+most 0.65 ns (``irq[2]``, now earlier), and the input capacitance of
+``scan_en`` rose from 0.141 to 0.240 pF.
 
 The Liberty views model the functional mode with ``scan_en`` and ``test_mode``
 held at 0. They contain the port-to-register and register-to-port arcs and the
@@ -88,17 +90,17 @@ views name that register as the reference pin, for example at the slow corner:
 .. code-block:: tcl
 
    set_input_delay 3.400000 -clock [get_clocks {core_clk}] -max -add_delay \
-     -reference_pin [get_pins {u_core.u_regfile.registers[451]_reg/CLK}] [get_ports {sample_in_data[0]}]
+     -reference_pin [get_pins {u_core.u_y_agu.modifier_register[41]_reg/CLK}] [get_ports {sample_in_data[0]}]
 
 The register nearest the mean need not be the same at both corners, which is
-why each corner has a file of its own. On the signed-off layout they are:
+why each corner has a file of its own. On release 1.2 they are:
 
-=============  ==========================================  ==========================================
-Clock          Reference register, slow                    Reference register, fast
-=============  ==========================================  ==========================================
-``core_clk``   ``u_core.u_regfile.registers[451]_reg``     ``u_output_fifo.entry[875]_reg``
-``bus_clk``    ``s_axi_rdata[19]_reg``                     ``s_axi_rdata[19]_reg``
-=============  ==========================================  ==========================================
+=============  ==============================================  ==========================================
+Clock          Reference register, slow                        Reference register, fast
+=============  ==============================================  ==========================================
+``core_clk``   ``u_core.u_y_agu.modifier_register[41]_reg``    ``u_core.u_fetch.buffer[65]_reg``
+``bus_clk``    ``request_strobe[0]_reg``                       ``request_write_data[27]_reg``
+=============  ==============================================  ==========================================
 
 We keep the reference pin rather than turn it into a number. A number would
 time the inputs the same way, but the output paths would lose the credit for
@@ -116,18 +118,18 @@ one must agree within 1 ps. The check also fails on a line of a view that is
 not a timing command, on a Tcl variable or a reference to the sign-off tool,
 on a warning of the timer, and on a missing file or figure.
 ``OWN_VIEWS_BUILD``, ``OWN_VIEWS_DESIGN`` and ``OWN_VIEWS_REPORT`` point it at
-another layout's views and sign-off report. On the views of the layout of
-commit c58fcf7 (run ``closure_final``, the same layout as release 1.0) it gave:
+another layout's views and sign-off report. On the views of release 1.2 it
+gave:
 
 =======  ======  ===========  ===========  ===========  ===========
 Mode     Corner  Setup, own   Setup,       Hold, own    Hold,
                  (ns)         sign-off     (ns)         sign-off
                               (ns)                      (ns)
 =======  ======  ===========  ===========  ===========  ===========
-func     slow    0.358109     0.358109     0.139625     0.139625
-func     fast    2.995797     2.995796     0.030227     0.030227
-shift    slow    16.049187    16.049187    0.139815     0.139815
-shift    fast    18.450115    18.450114    0.030216     0.030216
+func     slow    0.363558     0.363558     0.276201     0.276201
+func     fast    2.957805     2.957805     0.096427     0.096427
+shift    slow    15.702879    15.702879    0.276227     0.276227
+shift    fast    18.302452    18.302451    0.096427     0.096427
 =======  ======  ===========  ===========  ===========  ===========
 
 The largest difference is 0.001 ps, a rounding in the last digit. The views'
@@ -140,7 +142,7 @@ Pins
 
 All signal pins are 0.30 x 1.00 um, on Metal2 along the south edge and on
 Metal3 along the west edge. The table was generated from the LEF abstract of
-the signed-off layout by ``python3 scripts/pin_table.py views/izar_dsp.lef``.
+release 1.2 by ``python3 scripts/pin_table.py views/izar_dsp.lef``.
 Pin placement is part of the fixed floorplan, and the same command lists the
 final LEF. The centre is the distance along the edge from the block's
 south-west corner.
@@ -218,13 +220,13 @@ insertion delay and 0.6 ns of skew per domain.
 ===========================  ===================  ===================
 Insertion delay, rising      Slow                 Fast
 ===========================  ===================  ===================
-``core_clk``                 1.776 to 2.332 ns    0.792 to 1.025 ns
-``bus_clk``                  2.199 to 2.258 ns    0.941 to 0.971 ns
+``core_clk``                 1.785 to 2.327 ns    0.791 to 1.014 ns
+``bus_clk``                  2.104 to 2.175 ns    0.899 to 0.932 ns
 ===========================  ===================  ===================
 
 The earliest ``core_clk`` sinks are the SRAM clock pins, which are balanced to
 arrive about 0.15 ns ahead of their read registers. The project's own
-clock-tree check gives 0.555 ns of ``core_clk`` skew and 0.059 ns of
+clock-tree check gives 0.543 ns of ``core_clk`` skew and 0.071 ns of
 ``bus_clk`` skew at the slow corner on this layout.
 
 Resets
@@ -254,21 +256,45 @@ with their edges together. Capture runs at the shift frequency with
 paths are closed at 118 MHz already.
 
 There are eight chains, each from ``scan_in[n]`` to ``scan_out[n]``. Their
-lengths follow from the 4,573 scan flops of the frozen RTL and the flow's rule
-of equal core chains, and the numbers below are those of the flow's chain
-report on the signed-off layout.
+lengths follow from the 4,574 scan flops of the RTL and the flow's rule of
+equal core chains, and the numbers below are those of the flow's chain report
+on release 1.2.
 
 =============  ==========  =======
 Chain          Clock       Flops
 =============  ==========  =======
 0              bus_clk     96
-1, 3, 5        core_clk    639
-2, 4, 6, 7     core_clk    640
+1, 4           core_clk    639
+2, 3, 5, 6, 7  core_clk    640
 =============  ==========  =======
 
 One load therefore takes 640 shift cycles, or 25.6 us at 25 MHz. The scan ports
 are timed with 10 ns of the 40 ns period outside the block on each side in
-shift, and with 4.6 ns in the functional mode.
+shift, and with 4.6 ns in the functional mode. The 72 spare flops described
+below are scan flops too, but they belong to no chain and their scan inputs
+are tied low.
+
+Spare cells
+-----------
+
+From release 1.2 the block holds 36 groups of spare cells on a 200 um grid,
+for changes that the top level makes later on Metal1 to Metal5 alone. A group
+has two inverters, a NAND2, a NOR2, an XOR2, a MUX2, an AOI21, an OAI21, an
+``sg13g2_buf_8`` and two scan flops with reset (``sg13g2_sdfrbpq_1``), with
+four ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that hold their inputs. The
+floorplan document, section *Spare cells*, gives the grid and why the group
+holds what it does.
+
+The map ``izar_dsp_spares.csv`` lists every free spare cell with its instance
+name, cell, the lower-left corner of its placement in um and its group, and on
+release 1.2 it holds all 576 cells. A gate or flop drops out of the map once a
+change uses it, while the ties stay listed, so the map of the current layout is
+always the stock that is left. Every spare input sits on a tie net of its own
+group, and every output is open. To use a gate, the change cuts the input's tie
+connection and routes the new nets to its pins. A spare flop also needs its
+``RESET_B`` moved from the tie to the reset of its domain and its ``CLK`` to a
+clock leaf of that domain with room under the fanout limit of 8, and the
+block's timing, clock and scan figures must then be taken again.
 
 Power grid
 ----------
@@ -300,10 +326,10 @@ network above it. The block's figure is taken with ideal sources at the feed
 points at the workload's power.
 
 ==================  ==========================
-Static IR drop      Signed-off layout
+Static IR drop      Release 1.2
 ==================  ==========================
-VDD                 0.03% (0.40 mV)
-VSS                 0.23% (2.70 mV)
+VDD                 0.05% (0.57 mV)
+VSS                 0.03% (0.39 mV)
 ==================  ==========================
 
 Over the block the top level must keep the kit's TopMetal2 spacing rule
@@ -311,8 +337,8 @@ TM2.bR: two TopMetal2 lines need 5 um between them where one is wider than
 5 um and they run side by side for more than 50 um, and this holds for power
 straps and rings too. The assumed grid puts VDD and VSS straps 75 um apart,
 which meets the rule for any strap up to 70 um wide. The block draws nothing
-on TopMetal2 (the GDS of the signed-off layout has no shape on that layer, by a
-count of layer 134/0 over the whole hierarchy), so the rule concerns the top
+on TopMetal2 (the GDS of release 1.2 has no shape on that layer, by a count
+of layer 134/0 over the whole hierarchy), so the rule concerns the top
 level's shapes alone, and the top level must check it in its own DRC.
 
 Power
@@ -328,31 +354,32 @@ no stream or bus traffic. ``make own-idle-power`` and ``make own-gated-flops``
 compute them.
 
 ==========================================  ======================
-Figure                                      Signed-off layout
+Figure                                      Release 1.2
 ==========================================  ======================
 Standard cells, workload window             20.37 mW
-SRAM macros, workload window (estimate)     14.99 mW
-Standard cells, idle window                 1.75 mW
-Idle over workload, standard cells          8.6% (at most 15%)
-Flops behind clock gates                    4,513 of 4,573, 98.7%
-Flops stopped throughout the idle window    4,513 of 4,573, 98.7%
+SRAM macros, workload window (estimate)     15.01 mW
+Standard cells, idle window                 1.79 mW
+Idle over workload, standard cells          8.8% (at most 15%)
+Flops behind clock gates                    4,513 of 4,574, 98.7%
+Flops stopped throughout the idle window    4,513 of 4,574, 98.7%
 ==========================================  ======================
 
 Sign-off's own power check gave 35.5 mW for the workload window, macros
 included, on the same layout.
 
 In the idle window almost all of the power is the always-on part of the
-``core_clk`` tree, which keeps toggling to feed the 56 ungated flops, the FIFO
+``core_clk`` tree, which keeps toggling to feed the 57 ungated flops, the FIFO
 entry gates and the branch gates. The own check splits the idle power by
-clock branch, and on the signed-off layout it gave:
+clock branch, and on release 1.2 it gave:
 
 ==========================  ======  ======  =============  =========  ======
 Branch                      Cells   Flops   Clock tree mW  Other mW   Share
 ==========================  ======  ======  =============  =========  ======
-always on (``core_clk``)    10,756  2,312   1.321          0.289      92.2%
-memory gate                 4,580   192     0.002          0.001      0.1%
-pipeline gate               19,197  1,973   0.002          0.003      0.3%
-bus side (``bus_clk``)      374     96      0.117          0.011      7.3%
+always on (``core_clk``)    11,106  2,313   1.369          0.294      92.8%
+memory gate                 4,627   192     0.002          0.001      0.1%
+pipeline gate               19,172  1,973   0.002          0.003      0.3%
+bus side (``bus_clk``)      372     96      0.110          0.010      6.7%
+spare cells (tied off)      576     72      0.000          0.000      0.0%
 ==========================  ======  ======  =============  =========  ======
 
 A logic cell counts in the branch of the registers that feed it, and in the
