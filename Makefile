@@ -62,7 +62,7 @@ $(STAMPS)/place_timing.sha: $(BUILD_DIR)/3_3_place_dp.odb
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(foreach name,$(SETTINGS_$*),$(name)=$($(name)))'; sha256sum $(FILES_$*); } | sha256sum > $@.new
+	@{ echo '$(foreach name,$(SETTINGS_$*),$(name)=$($(name)))'; sha256sum $(FILES_$*) | cut -d " " -f 1; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
@@ -150,7 +150,7 @@ IMAGE_FILE ?= runs/$(DESIGN)_place.png
 IMAGE_HIGHLIGHT ?= spare_*
 image: $(BUILD_DIR)/$(IMAGE_STAGE)
 	$(call run,image,env IMAGE_STAGE=$(IMAGE_STAGE) IMAGE_WIDTH=640 IMAGE_FILE=$(BUILD_DIR)/image.png \
-	  IMAGE_HIGHLIGHT='$(IMAGE_HIGHLIGHT)' QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/image.tcl)
+	  IMAGE_HIGHLIGHT='$(IMAGE_HIGHLIGHT)' QT_QPA_PLATFORM=offscreen timeout 900 $(OPENROAD) -gui flow/image.tcl)
 	@mkdir -p $(dir $(IMAGE_FILE))
 	convert $(BUILD_DIR)/image.png -colors 16 $(IMAGE_FILE)
 

@@ -61,7 +61,7 @@ $(ECO_STAMPS)/eco_views.sha: $(ECO_DIR)/6_final.odb $(FINAL_SDC)
 
 $(ECO_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(foreach name,$(SETTINGS_$*),$(name)=$($(name)))'; sha256sum $(FILES_$*); } | sha256sum > $@.new
+	@{ echo '$(foreach name,$(SETTINGS_$*),$(name)=$($(name)))'; sha256sum $(FILES_$*) | cut -d " " -f 1; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Patched copy

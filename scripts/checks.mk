@@ -99,7 +99,7 @@ WORKLOAD_INPUTS = $(OWN_DB) $(wildcard $(OWN_STEM).spef) $(SDC_FUNC) $(DESIGN_JS
 
 $(WORKLOAD_WORK)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(TYPICAL_LIBS)'; sha256sum $(WORKLOAD_INPUTS); } | sha256sum > $@.new
+	@{ echo '$(TYPICAL_LIBS)'; sha256sum $(WORKLOAD_INPUTS) | cut -d " " -f 1; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(WORKLOAD_RESULT): $(WORKLOAD_WORK)/inputs.sha
