@@ -128,6 +128,8 @@ TopMetal1), and no other stack of either net is added or lost (a comparison of
 every special via of the two grids). The stacks come back for any halo up to
 19.8 um and are still missing at 19.9 um, which fits the Metal5 spacing. Cells
 stay 20 um from the banks, since the rows are cut by the placement halo.
+Sign-off of release 1.2 (run ``release_1_2``) reads 0.39 mV on VSS and 0.57 mV
+on VDD, both with the worst node at a clock buffer in the logic.
 
 Each of the 234 VDD and 216 VSS feed points lies on a TopMetal1 strap of its
 own net. The solver ignores a feed point whose 5 um square covers no node of
@@ -287,15 +289,19 @@ Target                      What fails it
 ==========================  ===================================================
 ``check-sdc``               an STA warning while reading either mode's SDC, or
                             any check_setup finding (unconstrained endpoints
-                            included)
+                            included), where the tied-off clock pins of spare
+                            flops are counted apart
+``check-sdc-bad``           a damaged copy (``tests/cases/check_sdc_bad``), with
+                            an unclocked flop and a spare clocked from logic,
+                            that the constraint check does not fail
 ``check-layout``            check_placement, a macro outside the core, off the
                             grid, unfixed or overlapping, an unconnected supply
                             pin, or check_power_grid on VDD or VSS
 ``early``                   ``signoff run --early`` on the placed database
 ``check-floorplan``         utilization, outline, macro rows and orientations,
-                            halos and gap mouths, pin sides, scan chains and
-                            routing layers against ``flow/config.mk`` and the
-                            locked limits
+                            halos and gap mouths, pin sides, scan chains, the
+                            spare grid and routing layers against
+                            ``flow/config.mk`` and the locked limits
 ``check-floorplan-bad``     a damaged copy (``tests/cases/floorplan_bad``)
                             that the floorplan check does not fail
 ==========================  ===================================================

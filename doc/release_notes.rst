@@ -1,6 +1,95 @@
 Izar-DSP release notes
 ======================
 
+Version 1.2
+-----------
+
+Version 1.2 is the design at commit ebbe247. It is a new layout of the
+block with the function of version 1.1, as a drop-in replacement for it: the
+same outline, pins, pin order and port budgets, and a LEF equal to the
+committed one. Three things change.
+
+- The input overrun flag (``STATUS.OVERRUN``, ``CTRL.CLEAR_OVERRUN``) is part
+  of the RTL, bench and model, so ``make`` builds version 1.1's function
+  directly. This is the one RTL change since the freeze. ``eco/`` holds no
+  patch, and the ECO stages of 1.1 stay in the flow.
+- 36 groups of spare cells on a 200 um grid, 396 gates and flops (1.45% of the
+  logic cells) with their ties, placed after global placement, ``FIRM`` and
+  ``dont_touch``, inputs tied and outputs open (floorplan document, spare
+  cells). ``make views`` writes the spare-cell map ``izar_dsp_spares.csv``.
+  The own checks count the spare flops apart, and count one again once a
+  change clocks it.
+- The bank grid's halo is 19 um, which restores the 42 VSS via stacks beside
+  the bank rows and changes no other stack (floorplan document, rails beside
+  the banks).
+
+Versions 1.0 and 1.1 are rebuilt and signed off by ``make signoff`` on a
+checkout of 6f426ff, and ``main`` builds version 1.2 only. The record is
+``runs/release_1_2.rst``.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` on a clean checkout of ebbe247 (run ``release_1_2``)
+gave ``SIGNOFF PASS`` with 31 checks passed, and every own check passed.
+``signoff run --release`` on its result gave ``SIGNOFF PASS`` with 31 checks
+passed.
+
+=======================================  ===================  ===================
+Figure                                   1.1                  1.2
+=======================================  ===================  ===================
+setup WNS, slow corner, 5% OCV           +0.363 ns            +0.364 ns
+hold WNS, every corner                   +0.033 ns            +0.096 ns
+slew, capacitance, fanout                no pin over          no pin over
+core_clk insertion / skew, slow          2.330 / 0.553 ns     2.327 / 0.543 ns
+bus_clk insertion / skew, slow           2.258 / 0.059 ns     2.175 / 0.071 ns
+cell area                                608,673 um2          622,816 um2
+static IR drop, VDD / VSS                0.41 / 2.73 mV       0.57 / 0.39 mV
+workload power, typical (estimate)       35.6 mW              35.5 mW
+idle over workload, cells                8.6%                 8.8%
+flops behind clock gates                 98.7%                98.7%
+FIR cycles per output sample             37.62                37.62
+spare groups / cells                                          36 / 576
+DRC, LVS                                 clean                clean
+=======================================  ===================  ===================
+
+The hold margin grew because the flow's ECO stage repaired hold to its 0.10 ns
+margin on the routed layout (133 buffers), which it had not needed in 1.0. No
+functional margin fell by more than 50 ps. The worst shift-mode setup path,
+the timed reset from ``core_rst_n``, fell by 346 ps to 15.70 ns, because the
+reset buffer tree was built again for the new placement.
+
+Views
+~~~~~
+
+The LEF is byte-identical to that of 1.0 and 1.1. The Liberty views move with
+the new layout and are committed again under ``views/``, named under
+``[[rebuilt]]``. The SDC views are written and checked in a plain timer as in
+1.1. The views of 1.0 and 1.1 stay at 6f426ff.
+
+Fixes to the hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``.ci/run`` fetches the package lists before it installs a missing Debian
+  package, so it works on a bare image.
+- The Makefile includes its parts plainly, so a missing one is an error.
+- The last table of the 1.1 ECO record names the run behind each column.
+
+Open items
+~~~~~~~~~~
+
+- The core_clk skew is 0.057 ns under its limit.
+- The ECO stages place new cells in free sites. A metal-only change on the
+  spares needs a step that maps the new gates onto spare cells, which is not
+  written yet.
+- A spare flop needs a clock leaf with room under the fanout limit of 8, and
+  the tree fills many leaves to that limit.
+- Spares are found by name and by their tie connections. A renamed spare
+  counts as an ordinary cell.
+- Two mutants of the default draw survive, both of 1.0's kinds.
+- Repeatability is tested at 4 threads only.
+- The hand-off SDC has been loaded in OpenSTA only.
+
 Version 1.1
 -----------
 

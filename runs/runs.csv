@@ -17,3 +17,7 @@ order_fix_env_base,6_final,0.358,0.0,,,0.032,0,0,608526,55.80,rebuild_order.rst
 order_fix_env,6_final,0.363,0.0,,,0.033,0,0,608673,55.81,rebuild_order.rst
 release_1_1_final_base,6_final,0.358,0.0,,,0.032,0,0,608526,55.80,eco_overrun.rst
 release_1_1_final,6_final,0.363,0.0,,,0.033,0,0,608673,55.81,eco_overrun.rst
+r12_dev,3_place,-0.053,-0.32,0.000,0.000,-0.131,0,,567815,53.71,release_1_2.rst
+r12_dev,5_1_grt,-0.246,-4.17,0.000,0.000,0.000,0,,620512,56.42,release_1_2.rst
+r12_dev,6_final,0.364,0.0,,,0.096,0,0,622816,56.54,release_1_2.rst
+release_1_2,6_final,0.364,0.0,,,0.096,0,0,622816,56.54,release_1_2.rst
