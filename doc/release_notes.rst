@@ -64,8 +64,12 @@ Views
 
 The LEF is byte-identical to that of 1.0 and 1.1. The Liberty views move with
 the new layout and are committed again under ``views/``, named under
-``[[rebuilt]]``. The SDC views are written and checked in a plain timer as in
-1.1. The views of 1.0 and 1.1 stay at 6f426ff.
+``[[rebuilt]]``. The largest moves against 1.1 are at inputs that now carry
+hold buffers, up to 1.47 ns of setup requirement at ``s_axi_araddr[7]`` at the
+slow corner (integration notes, views), and every port still meets its budget
+in sign-off. A top level must therefore time the block again with the new
+views. The SDC views are written and checked in a plain timer as in 1.1. The
+views of 1.0 and 1.1 stay at 6f426ff.
 
 Fixes to the hand-off
 ~~~~~~~~~~~~~~~~~~~~~
