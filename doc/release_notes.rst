@@ -93,6 +93,10 @@ Open items
 - Two mutants of the default draw survive, both of 1.0's kinds.
 - Repeatability is tested at 4 threads only.
 - The hand-off SDC has been loaded in OpenSTA only.
+- The integration notes keep the output paths' credit of about 0.2 ns for the
+  clock path shared with the reference register. Its explanation was not
+  reproduced in OpenSTA on the 1.2 views, which show no reconvergence credit
+  on those paths.
 
 Version 1.1
 -----------
