@@ -8,7 +8,7 @@ beside the bank rows. It starts from the released flow and placement settings,
 and it changes the flow in three places: the bank grid's halo, the spare-cell
 step of the placement stage, and the checks that must know the spares.
 
-The working build ran on 4 threads in ``/var/cache``, from the working tree of
+The working build ran on 4 threads in a build folder of its own, from the working tree of
 07:14 to 08:30 (its views' manifest names b5017fb with uncommitted changes),
 whose stage scripts and settings are those of the release commit ebbe247. Its
 views and sign-off record were committed at ebbe247, and the release run
