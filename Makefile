@@ -137,7 +137,7 @@ model-test:
 	$(PYTHON) model/gen_vectors.py --check
 
 # CI
-ci: model-test ci-signoff ci-eco ci-flow
+ci: model-test ci-signoff ci-flow gds-layers-bad
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants

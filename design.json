@@ -61,7 +61,8 @@
     ],
     "data": [
       "tests/cases/gen",
-      "tests/cases/gen_overrun"
+      "tests/cases/gen_overrun",
+      "tests/cases/gen_underrun"
     ],
     "seconds": 10,
     "plusargs": [
@@ -75,7 +76,8 @@
       "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_bus",
       "+test=reset_both",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=underrun"
     ]
   },
   "spec": "doc/specification.rst",

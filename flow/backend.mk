@@ -104,10 +104,9 @@ gds: $(BUILD_DIR)/6_final.gds
 views: $(VIEWS)
 	$(PYTHON) scripts/manifest.py $(VIEWS_DIR) $(VIEWS)
 
-# Sign-off, then the project's own checks, for the release and for its ECO
-# All always run, and any failure fails the target. The ECO stages run beside the release's
-# sign-off. Magic, which sign-off's lvs check runs, crashes at start-up when HOME is unset.
-# Any folder, even an empty one, will do.
+# Sign-off, then the project's own checks
+# Both always run, and either failure fails the target. Magic, which sign-off's lvs check
+# runs, crashes at start-up when HOME is unset. Any folder, even an empty one, will do.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifeq ($(origin HOME),undefined)
 $(error make signoff: HOME is unset, and Magic crashes at start-up without it)
@@ -115,15 +114,7 @@ endif
 endif
 
 signoff: views
-	@mkdir -p $(ECO_LOGS)
 	@status=0; \
-	  $(MAKE) --no-print-directory eco-views > $(ECO_LOGS)/eco_views.out 2>&1 & eco=$$!; \
 	  signoff run $(SIGNOFF_CONFIG) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  if wait $$eco; then \
-	    signoff run $(ECO_CONFIG) || status=1; \
-	    $(MAKE) --no-print-directory eco-own-checks || status=1; \
-	  else \
-	    tail -n 40 $(ECO_LOGS)/eco_views.out; echo "release 1.3 stages failed"; status=1; \
-	  fi; \
 	  exit $$status

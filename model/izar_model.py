@@ -651,15 +651,43 @@ def run_program(program, inputs=(), fifo_depth=32, max_instructions=1_000_000, t
     return machine.run(max_instructions)
 
 
-# Input port and OVERRUN, one core_clk edge at a time
+# Stream ports, their flags and the error interrupt, one core_clk edge at a time
 
 STATUS_HALTED = 1 << 0
+STATUS_ERROR_SEEN = 1 << 2
 STATUS_OVERRUN = 1 << 3
+STATUS_UNDERRUN = 1 << 4
+CTRL_RUN = 1 << 0
+CTRL_HALT = 1 << 1
+CTRL_STEP = 1 << 2
 CTRL_CLEAR_OVERRUN = 1 << 3
+CTRL_CLEAR_UNDERRUN = 1 << 4
 
 # Edges of core_clk after a core_rst_n change, edge 1 being the first to sample the new level
 CORE_RESET_ASSERT_EDGE = 8
 CORE_RESET_RELEASE_EDGE = 2
+
+
+class CoreReset:
+    """The core's internal reset as the core_rst_n pin drives it."""
+
+    def __init__(self):
+        self.active = False
+        self.pin = 1
+        self.pin_edges = 0
+
+    def edge(self, pin):
+        """Counts one core_clk edge at the pin's level and returns whether the reset holds
+        after it."""
+        if pin != self.pin:
+            self.pin = pin
+            self.pin_edges = 0
+        self.pin_edges += 1
+        if not pin and self.pin_edges == CORE_RESET_ASSERT_EDGE:
+            self.active = True
+        if pin and self.active and self.pin_edges == CORE_RESET_RELEASE_EDGE:
+            self.active = False
+        return self.active
 
 
 class InputPort:
@@ -672,10 +700,9 @@ class InputPort:
         self.fifo_depth = fifo_depth
         self.words = 0
         self.overrun = False
-        self.in_reset = False
+        self.rose = False
         self.open = True
-        self.core_pin = 1
-        self.pin_edges = 0
+        self.reset = CoreReset()
 
     @property
     def ready(self):
@@ -691,27 +718,107 @@ class InputPort:
         ready = self.ready
         held_off = valid and self.open and not ready
         clear = ctrl_write is not None and bool(ctrl_write & CTRL_CLEAR_OVERRUN)
+        self.rose = held_off and not self.overrun
         self.overrun = held_off or (self.overrun and not clear)
         if valid and ready:
             self.words += 1
         self.words = max(0, self.words - pops)
 
         # The ready enable rises at the first edge after the core reset releases.
-        if not self.in_reset:
+        if not self.reset.active:
             self.open = True
-        if core_pin != self.core_pin:
-            self.core_pin = core_pin
-            self.pin_edges = 0
-        self.pin_edges += 1
-        if not core_pin and self.pin_edges == CORE_RESET_ASSERT_EDGE:
-            self.in_reset = True
-        if core_pin and self.in_reset and self.pin_edges == CORE_RESET_RELEASE_EDGE:
-            self.in_reset = False
-        if self.in_reset:
+        if self.reset.edge(core_pin):
             self.words = 0
             self.overrun = False
+            self.rose = False
             self.open = False
         return ready
+
+
+class OutputPort:
+    """Output FIFO, sample_out_valid and the UNDERRUN flag with its arming, edge by edge.
+
+    The port starts out of reset with an empty FIFO, disarmed and with the flag clear. The
+    flag arms at the edge at which the first word leaves, and from the next edge on it sets
+    at every edge at which the receiver asks and the FIFO is empty, whatever the core does.
+    """
+
+    def __init__(self):
+        self.words = 0
+        self.armed = False
+        self.underrun = False
+        self.rose = False
+        self.reset = CoreReset()
+
+    @property
+    def valid(self):
+        return self.words > 0
+
+    def status(self):
+        """STATUS bit 4 as a read accepted at the next edge returns it."""
+        return STATUS_UNDERRUN if self.underrun else 0
+
+    def edge(self, core_pin=1, ready=False, ctrl_write=None, pushes=0):
+        """One core_clk rising edge, with the data of a CTRL write accepted at it and the
+        words that the core pushes. Returns sample_out_valid as the edge samples it."""
+        valid = self.valid
+        starved = self.armed and ready and not valid
+        clear = ctrl_write is not None and bool(ctrl_write & CTRL_CLEAR_UNDERRUN)
+        self.rose = starved and not self.underrun
+        self.underrun = starved or (self.underrun and not clear)
+        if valid and ready:
+            self.words -= 1
+            self.armed = True
+        self.words += pushes
+        if self.reset.edge(core_pin):
+            self.words = 0
+            self.armed = False
+            self.underrun = False
+            self.rose = False
+        return valid
+
+
+class Interrupts:
+    """IRQ_STATUS, IRQ_ENABLE and the irq pins, edge by edge.
+
+    The error bit sets on the core's error and at the edge at which OVERRUN or UNDERRUN goes
+    from 0 to 1, so a flag that stays set raises it once. A set wins over a clear at one edge.
+    """
+
+    def __init__(self):
+        self.status = 0
+        self.enable = 0
+        self.irq = 0
+        self.reset = CoreReset()
+
+    def edge(self, core_pin=1, sets=0, status_write=None, enable_write=None):
+        """One core_clk rising edge, with the bits that the core and the flags set at it and
+        the data of IRQ_STATUS and IRQ_ENABLE writes accepted at it."""
+        self.irq = self.status & self.enable
+        clear = status_write & 7 if status_write is not None else 0
+        self.status = (self.status & ~clear) | sets
+        if enable_write is not None:
+            self.enable = enable_write & 7
+        if self.reset.edge(core_pin):
+            self.status = 0
+            self.enable = 0
+            self.irq = 0
+
+
+def end_flags(result):
+    """STATUS bits 4:2 and IRQ_STATUS once a program has ended and a receiver that keeps
+    asking has taken every output word.
+
+    The output FIFO then runs dry, so a program that outputs a word leaves UNDERRUN set, and
+    its rise sets IRQ_STATUS bit 1. The input stream is taken to be never held off, and the
+    host to clear nothing while the program runs.
+    """
+    flags = STATUS_ERROR_SEEN if result.state == "error" else 0
+    irq_status = result.irq_status
+    if result.output:
+        flags |= STATUS_UNDERRUN
+        irq_status |= IRQ_ERROR
+    return flags, irq_status
 
 
 def main():

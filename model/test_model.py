@@ -391,16 +391,157 @@ def test_overrun_clear_keeps_fifo():
     assert port.status() == izar_model.STATUS_OVERRUN
 
 
-def test_overrun_script():
-    script = gen_vectors.overrun_script()
-    reads = [line >> 20 & 0xF for line in script.lines
-             if line >> 4 & 3 == gen_vectors.TRANSFER_READ]
-    assert all(status & 7 == izar_model.STATUS_HALTED for status in reads)
-    assert [status >> 3 for status in reads] == [0, 1, 0, 1, 0, 0, 1, 1, 0, 1, 0, 1, 0, 1, 1, 1, 1, 1, 0, 1]
+def script_reads(script, register):
+    index = gen_vectors.REGISTER_INDEX[register]
+    return [line >> 24 & 0x1F for line in script.lines
+            if line >> 4 & 3 == gen_vectors.TRANSFER_READ and line >> 8 & 7 == index]
+
+
+def check_transfer_spacing(script):
     transfers = [index for index, line in enumerate(script.lines) if line >> 4 & 3]
     assert all(index % 2 == 0 for index in transfers)
     assert all(after - before >= gen_vectors.TRANSFER_SPACING
                for before, after in zip(transfers, transfers[1:]))
+
+
+def test_overrun_script():
+    script = gen_vectors.overrun_script()
+    reads = script_reads(script, "STATUS")
+    assert all(status & 0x17 == izar_model.STATUS_HALTED for status in reads)
+    assert [status >> 3 & 1 for status in reads] == [0, 1, 0, 1, 0, 0, 1, 1, 1, 0, 1, 0, 1, 0,
+                                                     1, 1, 1, 1, 0, 1, 0, 1]
+    assert [status >> 1 & 1 for status in script_reads(script, "IRQ_STATUS")] == \
+        [1, 0, 1, 0, 0, 0, 1, 0]
+    check_transfer_spacing(script)
+
+
+# Output underrun flag and the error interrupt
+
+def ask(port, count, core_pin=1, ready=True, ctrl_write=None, pushes=0):
+    return [port.edge(core_pin, ready, ctrl_write, pushes) for _ in range(count)]
+
+
+def test_underrun_arming():
+    port = izar_model.OutputPort()
+
+    # the receiver asks at an empty FIFO before any word has left
+    assert ask(port, 5) == [False] * 5
+    assert not port.underrun and not port.armed
+
+    # the word leaves at the arming edge, and the next edge finds the FIFO empty
+    ask(port, 1, ready=False, pushes=1)
+    assert ask(port, 1) == [True]
+    assert port.armed and not port.underrun
+    assert ask(port, 1) == [False]
+    assert port.underrun and port.rose and port.status() == izar_model.STATUS_UNDERRUN
+
+    # a lasting underrun rises once
+    ask(port, 1)
+    assert port.underrun and not port.rose
+
+
+def test_underrun_set_and_clear():
+    port = izar_model.OutputPort()
+    ask(port, 1, ready=False, pushes=2)
+    ask(port, 2)
+    assert port.words == 0 and not port.underrun
+
+    # no receiver asking sets nothing
+    ask(port, 3, ready=False)
+    assert not port.underrun
+
+    # a CTRL write without bit 4 keeps it, with bit 4 clears it
+    ask(port, 1)
+    ask(port, 1, ready=False, ctrl_write=izar_model.CTRL_CLEAR_UNDERRUN ^ 0x1F)
+    assert port.underrun
+    ask(port, 1, ready=False, ctrl_write=izar_model.CTRL_CLEAR_UNDERRUN)
+    assert not port.underrun
+
+    # a set and a clear at one edge leave it set
+    ask(port, 1, ctrl_write=izar_model.CTRL_CLEAR_UNDERRUN)
+    assert port.underrun and port.rose
+    ask(port, 1, ctrl_write=izar_model.CTRL_CLEAR_UNDERRUN)
+    assert port.underrun and not port.rose
+
+
+def test_underrun_core_reset():
+    port = izar_model.OutputPort()
+    ask(port, 1, ready=False, pushes=1)
+    ask(port, 2)
+    assert port.underrun and port.armed
+
+    # set through edges 1 to 7 of the pin's low level, cleared and disarmed at edge 8
+    ask(port, 7, core_pin=0)
+    assert port.underrun
+    ask(port, 1, core_pin=0)
+    assert not port.underrun and not port.armed
+
+    # the receiver asking after the reset sets nothing, until a word has left again
+    ask(port, 8, core_pin=0)
+    ask(port, 20)
+    assert not port.underrun
+    ask(port, 1, ready=False, pushes=1)
+    ask(port, 2)
+    assert port.underrun
+
+
+def test_underrun_short_pin_pulse():
+    port = izar_model.OutputPort()
+    ask(port, 1, ready=False, pushes=1)
+    ask(port, 1)
+    ask(port, 7, core_pin=0, ready=False)
+    ask(port, 4, ready=False)
+    assert port.armed and not port.underrun
+    ask(port, 1)
+    assert port.underrun
+
+
+def test_error_interrupt():
+    interrupts = izar_model.Interrupts()
+    interrupts.edge(enable_write=izar_model.IRQ_ERROR)
+    interrupts.edge(sets=izar_model.IRQ_ERROR)
+    assert interrupts.status == izar_model.IRQ_ERROR and interrupts.irq == 0
+
+    # irq follows one edge later, under its enable
+    interrupts.edge()
+    assert interrupts.irq == izar_model.IRQ_ERROR
+
+    # a set wins over a clear at one edge, and a clear alone wins next
+    interrupts.edge(sets=izar_model.IRQ_ERROR, status_write=0x7)
+    assert interrupts.status == izar_model.IRQ_ERROR
+    interrupts.edge(status_write=izar_model.IRQ_ERROR)
+    assert interrupts.status == 0 and interrupts.irq == izar_model.IRQ_ERROR
+    interrupts.edge()
+    assert interrupts.irq == 0
+
+    # a core reset clears the enable too
+    for _ in range(izar_model.CORE_RESET_ASSERT_EDGE):
+        interrupts.edge(core_pin=0, sets=izar_model.IRQ_ERROR)
+    assert interrupts.status == 0 and interrupts.enable == 0
+
+
+def test_end_flags():
+    _, _, result = run_case("streams")
+    assert izar_model.end_flags(result) == (izar_model.STATUS_UNDERRUN, izar_model.IRQ_HALT | izar_model.IRQ_ERROR)
+    _, _, result = run_case("addressing")
+    assert izar_model.end_flags(result) == (0, izar_model.IRQ_HALT)
+    _, _, result = run_case("illegal")
+    assert izar_model.end_flags(result) == (izar_model.STATUS_ERROR_SEEN | izar_model.STATUS_UNDERRUN, 7)
+
+
+def test_underrun_script():
+    script = gen_vectors.underrun_script()
+    reads = script_reads(script, "STATUS")
+    assert all(status & 0xF == izar_model.STATUS_HALTED for status in reads)
+    assert [status >> 4 for status in reads] == [0, 0, 0, 1, 0, 1, 0, 0, 1, 1, 1, 0, 1, 0, 1,
+                                                 0, 1, 1, 1, 1, 0, 1, 1, 0, 1, 0, 1]
+    assert [status >> 1 & 1 for status in script_reads(script, "IRQ_STATUS")] == \
+        [0, 1, 0, 1, 0, 0, 0, 1, 0]
+
+    # the receiver never asks while the core runs, and every run ends with one more word
+    running = [line for line in script.lines if line >> 6 & 1]
+    assert running and not any(line >> 3 & 1 for line in running)
+    check_transfer_spacing(script)
 
 
 def main():

@@ -24,6 +24,8 @@ module izar_core #(
   input  logic        in_held_off,
 
   input  logic [5:0]  out_count,
+  input  logic        out_pop,
+  input  logic        out_starved,
   output logic        out_push,
   output logic [31:0] out_data,
 
@@ -700,7 +702,7 @@ module izar_core #(
     .host_valid         (host_valid),
     .host_write         (host_write),
     .host_address       (host_address),
-    .host_write_bits    (host_write_data[3:0]),
+    .host_write_bits    (host_write_data[4:0]),
     .host_done          (host_done),
     .host_read_data     (host_read_data),
     .host_response      (host_response),
@@ -710,6 +712,8 @@ module izar_core #(
     .in_count           (in_count),
     .in_held_off        (in_held_off),
     .out_count          (out_count),
+    .out_pop            (out_pop),
+    .out_starved        (out_starved),
     .halt_reached       (halt_reached),
     .error              (error),
     .software_interrupt (software_interrupt),

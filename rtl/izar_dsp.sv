@@ -206,6 +206,8 @@ module izar_dsp #(
     .in_pop          (in_pop),
     .in_held_off     (sample_in_valid & ~sample_in_ready),
     .out_count       (out_count),
+    .out_pop         (sample_out_valid & sample_out_ready),
+    .out_starved     (sample_out_ready & ~sample_out_valid),
     .out_push        (out_push),
     .out_data        (out_data),
     .irq             (irq),

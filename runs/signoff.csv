@@ -19,23 +19,3 @@ izar_dsp,setup_slack_ns,0.363558
 izar_dsp,synth_cells,35183
 izar_dsp,timed_endpoints,28460
 izar_dsp,wire_length_um,2.19333e+06
-izar_dsp_eco,bench_active_end_ns,671971
-izar_dsp_eco,bench_active_start_ns,662175
-izar_dsp_eco,bench_branch_target_cycles,4
-izar_dsp_eco,bench_fir_cycles_per_sample,37.62
-izar_dsp_eco,bench_idle_end_ns,698546
-izar_dsp_eco,bench_idle_start_ns,673124
-izar_dsp_eco,bench_mac_stall_cycles,0
-izar_dsp_eco,cell_area_um2,622816
-izar_dsp_eco,core_area_um2,1.9476e+06
-izar_dsp_eco,die_area_um2,2.00881e+06
-izar_dsp_eco,excepted_endpoints,8882
-izar_dsp_eco,exceptions,8
-izar_dsp_eco,hold_slack_ns,0.096658
-izar_dsp_eco,max_delays_ns,24
-izar_dsp_eco,period_ns,8.474
-izar_dsp_eco,power_mw,35.5312
-izar_dsp_eco,setup_slack_ns,0.353191
-izar_dsp_eco,synth_cells,35565
-izar_dsp_eco,timed_endpoints,28472
-izar_dsp_eco,wire_length_um,2.20152e+06

@@ -19,6 +19,7 @@ module izar_dsp_tb;
   localparam logic [31:0] HALT = 32'h2;
   localparam logic [31:0] STEP = 32'h4;
   localparam logic [31:0] CLEAR_OVERRUN = 32'h8;
+  localparam logic [31:0] CLEAR_UNDERRUN = 32'h10;
 
   localparam logic [1:0] OKAY   = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -39,8 +40,8 @@ module izar_dsp_tb;
   // Clocks and pins
   logic        core_clk = 0;
   logic        bus_clk = 0;
-  logic        core_rst_n = 0;
-  logic        bus_rst_n = 0;
+  logic        core_rst_n = 1;
+  logic        bus_rst_n = 1;
 
   logic [31:0] sample_in_data = 0;
   logic        sample_in_valid = 0;
@@ -118,6 +119,20 @@ module izar_dsp_tb;
 
   // The overrun run withdraws words that the core holds off, as a decimator that cannot wait does.
   bit   in_withdraw = 0;
+
+  // Test data is read beside the bench's own sources, wherever design.json places them, so a
+  // copy of the project runs on its own data from any folder.
+  string source_root;
+
+  function automatic string root_of(string file);
+    string tail = "tb/izar_dsp_tb.sv";
+    if (file.len() <= tail.len() || file.substr(file.len() - tail.len(), file.len() - 1) != tail)
+      return "";
+    return file.substr(0, file.len() - tail.len() - 1);
+  endfunction
+
+  initial
+    source_root = root_of(`__FILE__);
 
   izar_tb_port_checks checks (
     .core_clk         (core_clk),
@@ -277,10 +292,12 @@ module izar_dsp_tb;
   int          out_ready_percent = 100;
   bit          out_checking = 1;
 
-  // Words that leave while the reset pin is low are not judged, since a random start state
-  // may show any word until the reset has acted.
+  // Words that leave before the first reset or while the reset pin is low are not judged,
+  // since a random start state may show any word until the reset has acted.
+  bit          reset_applied = 0;
+
   always @(posedge core_clk) begin
-    if (sample_out_valid && sample_out_ready && core_rst_n) begin
+    if (sample_out_valid && sample_out_ready && core_rst_n && reset_applied) begin
       if (out_checking) begin
         if (out_received >= out_total)
           error($sformatf("extra output word 0x%08h after %0d words", sample_out_data, out_total));
@@ -296,8 +313,12 @@ module izar_dsp_tb;
     end
   end
 
+  // A run that drives sample_out_ready itself sets out_direct.
+  bit          out_direct = 0;
+
   always @(negedge core_clk) begin
-    sample_out_ready <= chance(out_ready_percent);
+    if (!out_direct)
+      sample_out_ready <= chance(out_ready_percent);
   end
 
   task automatic streams_clear();
@@ -499,6 +520,34 @@ module izar_dsp_tb;
     read_ok(STATUS, status);
   endtask
 
+  // Counts kept by the flag and interrupt monitor of the runs. An illegal instruction sets
+  // IRQ_STATUS bit 1 at an edge that the pins do not show, so a run that expects one sets
+  // core_error_pending before the core starts and calls core_error_taken once it has halted.
+  bit core_error_pending = 0;
+  int core_errors = 0;
+  int error_bit_clears = 0;
+  int overrun_rises = 0;
+  int underrun_rises = 0;
+  bit irq_read_flag_part = 0;
+
+  task automatic core_error_taken();
+    core_errors++;
+    core_error_pending = 0;
+  endtask
+
+  // IRQ_STATUS against the bits that the core set. Bit 1 may also have been set by a flag's rise
+  // since the last clear, which the monitor saw at the read's edge.
+  task automatic read_irq_status(logic [2:0] expected, string what, output logic [31:0] data);
+    read_ok(IRQ_STATUS, data);
+    expected[1] = expected[1] || irq_read_flag_part;
+    expect_equal($sformatf("%s: IRQ_STATUS", what), data, 32'(expected));
+  endtask
+
+  task automatic expect_irq_status(logic [2:0] expected, string what);
+    logic [31:0] data;
+    read_irq_status(expected, what, data);
+  endtask
+
   task automatic wait_halted(int limit, output bit halted);
     logic [31:0] status;
     int polls = 0;
@@ -545,10 +594,11 @@ module izar_dsp_tb;
       stop_now($sformatf("%s: no halt after a step", what));
   endtask
 
-  // Wait for the halt or error interrupt, with IRQ_ENABLE set by the caller
+  // Wait for the halt interrupt, which an illegal instruction raises too, with IRQ_ENABLE set by
+  // the caller. The error interrupt alone is no end, since an underrun raises it.
   task automatic wait_irq_halt(longint limit, string what);
     longint start = cycle;
-    while (irq[1:0] == 2'b00) begin
+    while (irq[0] !== 1'b1) begin
       @(negedge core_clk);
       if (cycle - start > limit)
         stop_now($sformatf("%s: no halt interrupt within %0d cycles", what, limit));
@@ -597,10 +647,13 @@ module izar_dsp_tb;
   logic [31:0] expected_pc;
   int expected_events;
   logic [31:0] expected_irq;
+  logic [31:0] expected_flags;
+  int program_clears;
+  int program_overruns;
 
   task automatic read_vectors(string name);
     string base;
-    base = {"tests/cases/gen/", name};
+    base = {source_root, "tests/cases/gen/", name};
     for (int i = 0; i < WORDS; i++) begin
       vector_prog[i] = 0;
       vector_x[i] = 0;
@@ -630,6 +683,7 @@ module izar_dsp_tb;
     expected_pc = vector_len[3];
     expected_events = vector_len[4];
     expected_irq = vector_len[5];
+    expected_flags = vector_len[6];
     if (prog_words == 0 || prog_words > WORDS || in_words_count > STREAM_WORDS || out_words_count > STREAM_WORDS)
       stop_now($sformatf("vectors of %s are missing or malformed", name));
   endtask
@@ -682,16 +736,23 @@ module izar_dsp_tb;
     wait_output(20000);
     core_cycles(20);
 
-    read_ok(IRQ_STATUS, data);
-    expect_equal($sformatf("%s: IRQ_STATUS", name), data & 32'h7, expected_irq);
+    // The model's IRQ_STATUS takes no clear and no overrun during the run. Otherwise bit 1 holds
+    // the error, or a flag's rise since the last clear.
+    read_irq_status({expected_irq[2], expected_flags[2], expected_irq[0]}, name, data);
+    if (error_bit_clears != program_clears || overrun_rises != program_overruns)
+      $display("%s: IRQ_STATUS bit 1 judged by the flags alone, after %0d clears and %0d overrun rises", name,
+               error_bit_clears - program_clears, overrun_rises - program_overruns);
+    else if (data[1] !== expected_irq[1])
+      error($sformatf("%s: IRQ_STATUS 0x%08h, the model's error bit %b", name, data, expected_irq[1]));
     expect_pc(expected_pc, name);
     if (event_count - events_before != expected_events)
       error($sformatf("%s: %0d EVENT pulses, expected %0d", name, event_count - events_before, expected_events));
     read_status(status);
     if (status[21:16] != 0)
       error($sformatf("%s: %0d words left in the output FIFO", name, status[21:16]));
-    if (status[2] !== expected_irq[1])
-      error($sformatf("%s: STATUS error seen is %b, expected %b", name, status[2], expected_irq[1]));
+    if (status[4] !== expected_flags[4] || status[2] !== expected_flags[2])
+      error($sformatf("%s: STATUS 0x%08h, UNDERRUN and error seen expected %b and %b", name, status,
+                      expected_flags[4], expected_flags[2]));
     if (out_received != out_total)
       error($sformatf("%s: %0d output words, expected %0d", name, out_received, out_total));
     compare_memory(name, X_BASE, "X", 0);
@@ -710,6 +771,9 @@ module izar_dsp_tb;
     write_ok(IRQ_ENABLE, 32'h7);
     streams_from_vectors();
     events_before = event_count;
+    program_clears = error_bit_clears;
+    program_overruns = overrun_rises;
+    core_error_pending = expected_flags[2];
     write_ok(CTRL, RUN);
     in_total = in_words_count;
   endtask
@@ -719,7 +783,7 @@ module izar_dsp_tb;
   task automatic wait_program_end(string name, longint limit);
     logic [31:0] status;
     longint start = cycle;
-    while (irq[1:0] == 2'b00) begin
+    while (irq[0] !== 1'b1) begin
       if (out_received >= out_total && in_sent >= in_total) begin
         read_status(status);
         if (status[1] && status[13:8] == 0) begin
@@ -732,6 +796,8 @@ module izar_dsp_tb;
       if (cycle - start > limit)
         stop_now($sformatf("%s: no end within %0d cycles", name, limit));
     end
+    if (core_error_pending)
+      core_error_taken();
   endtask
 
   task automatic run_model_program(string name, longint limit, bit reset_first = 1);
@@ -896,8 +962,13 @@ module izar_dsp_tb;
       test_name = "workload";
     $display("run %s, core_clk period %0.3f ns", test_name, period_ns);
 
+    // Both pins start inactive, so that every reset synchronizer sees its pin fall whatever its
+    // random start state. A simulated asynchronous reset acts on its falling edge, so one that
+    // starts low waits for a clock edge, which a closed clock gate may never give.
+    core_cycles(6);
     core_rst_n = 0;
     bus_rst_n = 0;
+    reset_applied = 1;
     core_cycles(RESET_MIN_CYCLES + 4);
     core_rst_n = 1;
     bus_rst_n = 1;
@@ -917,6 +988,7 @@ module izar_dsp_tb;
       "reset_bus":  run_reset_bus();
       "reset_both": run_reset_both();
       "overrun":    run_overrun();
+      "underrun":   run_underrun();
       default:      stop_now($sformatf("unknown run %s", test_name));
     endcase
 

@@ -1003,8 +1003,7 @@
     wait_irq_halt(20000, name);
     wait_output(2000);
     expect_pc(end_pc, name);
-    read_ok(IRQ_STATUS, data);
-    expect_equal({name, ": IRQ_STATUS"}, data & 32'h7, irq_expected);
+    read_irq_status(irq_expected[2:0], name, data);
     $display("program %s: %0d halfwords, %0d output words checked", name, code_size, outputs);
   endtask
 
@@ -1719,7 +1718,7 @@
     bit halted;
     for (int i = 0; i < count; i++) begin
       core_cycles(20 + random_below(200));
-      if (irq[1:0] != 2'b00)
+      if (irq[0] === 1'b1)
         break;
       write_ok(CTRL, HALT);
       wait_halted(200, halted);
@@ -2766,45 +2765,120 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
-  // Input overrun
+  // Stream flags and the error interrupt
   // ------------------------------------------------------------------------------------------
 
-  // OVERRUN as the pins define it, checked at every STATUS read of every run. Out of reset and
-  // past the edge that raises sample_in_ready, a word held off can only have met a full FIFO.
-  bit overrun_known = 0;
+  // OVERRUN, UNDERRUN and IRQ_STATUS bit 1 as the pins define them, checked at every STATUS and
+  // IRQ_STATUS read of every run, and irq[1] at every edge. Out of reset and past the edge that
+  // raises sample_in_ready, a word held off can only have met a full FIFO. UNDERRUN arms at the
+  // edge at which a word first leaves after a core reset.
+  bit flags_known = 0;
   bit overrun_expected = 0;
-  bit status_read_open = 0;
-  bit status_read_known = 0;
-  bit status_read_overrun = 0;
+  bit underrun_expected = 0;
+  bit underrun_armed = 0;
+  bit irq_error_expected = 0;
+  bit irq_flag_part = 0;
+  bit irq_error_enabled = 0;
+  bit irq_pin_expected = 0;
+  bit irq_pin_known = 0;
+  int core_errors_counted = 0;
+
+  bit read_open = 0;
+  bit read_known = 0;
+  bit read_of_status = 0;
+  bit read_of_irq_status = 0;
+  bit read_overrun = 0;
+  bit read_underrun = 0;
+  bit read_error_bit = 0;
   int status_reads_checked = 0;
+  int irq_reads_checked = 0;
+  int irq_edges_checked = 0;
+
+  // A register write acts at the core_clk edge at which the slave accepts it.
+  function automatic bit register_written(logic [15:0] address);
+    return bus_clk === 1'b1 && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready &&
+           s_axi_awaddr[15:2] == address[15:2];
+  endfunction
 
   always @(posedge core_clk) begin
-    bit bus_edge_next;
+    bit reset_acts;
     bit held_off;
-    bit cleared;
-    bus_edge_next = bus_clk === 1'b1;
+    bit starved;
+    bit overrun_set;
+    bit underrun_set;
+    bit rise;
+    bit error_bit;
+    bit bit_cleared;
+
+    reset_acts = !core_rst_n && core_low_edges >= CORE_RESET_ASSERT - 1 || core_held;
     held_off = sample_in_valid === 1'b1 && sample_in_ready === 1'b0 && !core_held;
-    cleared = bus_edge_next && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready &&
-              s_axi_awaddr[15:2] == CTRL[15:2] && s_axi_wdata[3];
-    if (!core_rst_n && core_low_edges >= CORE_RESET_ASSERT - 1 || core_held) begin
-      overrun_expected <= 0;
-      overrun_known <= 1;
-    end else begin
-      overrun_expected <= held_off || overrun_expected && !cleared;
+    starved = sample_out_ready === 1'b1 && sample_out_valid === 1'b0 && !core_held;
+    overrun_set = held_off;
+    underrun_set = underrun_armed && starved;
+    rise = overrun_set && !overrun_expected || underrun_set && !underrun_expected;
+    error_bit = irq_error_expected || core_errors != core_errors_counted;
+    bit_cleared = register_written(IRQ_STATUS) && s_axi_wdata[1];
+    core_errors_counted <= core_errors;
+
+    // irq[1] is IRQ_STATUS[1] & IRQ_ENABLE[1] of the cycle before
+    if (irq_pin_known && !core_error_pending) begin
+      irq_edges_checked <= irq_edges_checked + 1;
+      if (irq[1] !== irq_pin_expected)
+        error($sformatf("irq[1] is %b, expected %b", irq[1], irq_pin_expected));
     end
 
-    // a read returns the flag of the cycle that ends with its acceptance
-    if (bus_edge_next && s_axi_arvalid && s_axi_arready) begin
-      status_read_open <= s_axi_araddr[15:2] == STATUS[15:2];
-      status_read_known <= overrun_known;
-      status_read_overrun <= overrun_expected;
+    if (reset_acts) begin
+      overrun_expected <= 0;
+      underrun_expected <= 0;
+      underrun_armed <= 0;
+      irq_error_expected <= 0;
+      irq_flag_part <= 0;
+      irq_error_enabled <= 0;
+      irq_pin_expected <= 0;
+      irq_pin_known <= 1;
+      flags_known <= 1;
+    end else begin
+      overrun_expected <= overrun_set || overrun_expected && !(register_written(CTRL) && s_axi_wdata[3]);
+      underrun_expected <= underrun_set || underrun_expected && !(register_written(CTRL) && s_axi_wdata[4]);
+      if (sample_out_valid === 1'b1 && sample_out_ready === 1'b1)
+        underrun_armed <= 1;
+      irq_pin_expected <= error_bit && irq_error_enabled;
+      irq_pin_known <= flags_known && !core_error_pending;
+      irq_error_expected <= rise || error_bit && !bit_cleared;
+      irq_flag_part <= rise || irq_flag_part && !bit_cleared;
+      if (register_written(IRQ_ENABLE))
+        irq_error_enabled <= s_axi_wdata[1];
+      if (bit_cleared)
+        error_bit_clears <= error_bit_clears + 1;
+      if (overrun_set && !overrun_expected)
+        overrun_rises <= overrun_rises + 1;
+      if (underrun_set && !underrun_expected)
+        underrun_rises <= underrun_rises + 1;
     end
-    if (bus_edge_next && s_axi_rvalid && s_axi_rready && status_read_open) begin
-      status_read_open <= 0;
-      if (s_axi_rresp == OKAY && status_read_known) begin
+
+    // a read returns the registers of the cycle that ends with its acceptance
+    if (bus_clk === 1'b1 && s_axi_arvalid && s_axi_arready) begin
+      read_open <= 1;
+      read_known <= flags_known && !core_error_pending;
+      read_of_status <= s_axi_araddr[15:2] == STATUS[15:2];
+      read_of_irq_status <= s_axi_araddr[15:2] == IRQ_STATUS[15:2];
+      read_overrun <= overrun_expected;
+      read_underrun <= underrun_expected;
+      read_error_bit <= error_bit;
+      irq_read_flag_part <= irq_flag_part;
+    end
+    if (bus_clk === 1'b1 && s_axi_rvalid && s_axi_rready && read_open) begin
+      read_open <= 0;
+      if (s_axi_rresp == OKAY && read_known && read_of_status) begin
         status_reads_checked <= status_reads_checked + 1;
-        if (s_axi_rdata[3] !== status_read_overrun)
-          error($sformatf("STATUS read 0x%08h, OVERRUN expected %b", s_axi_rdata, status_read_overrun));
+        if (s_axi_rdata[4:3] !== {read_underrun, read_overrun})
+          error($sformatf("STATUS read 0x%08h, UNDERRUN and OVERRUN expected %b%b", s_axi_rdata, read_underrun,
+                          read_overrun));
+      end
+      if (s_axi_rresp == OKAY && read_known && read_of_irq_status) begin
+        irq_reads_checked <= irq_reads_checked + 1;
+        if (s_axi_rdata[1] !== read_error_bit)
+          error($sformatf("IRQ_STATUS read 0x%08h, bit 1 expected %b", s_axi_rdata, read_error_bit));
       end
     end
   end
@@ -2816,36 +2890,55 @@
       error($sformatf("%s: OVERRUN reads %b, expected %b", what, status[3], expected));
   endtask
 
-  // Pins and host transfers at each core_clk edge from the model's script. Edge 0 is a bus_clk
-  // edge. A transfer is raised two edges ahead of its edge in the script, where the slave, idle,
-  // sees it and raises its ready for one bus_clk cycle.
-  localparam int OVERRUN_EDGES = 4096;
+  task automatic expect_underrun(bit expected, string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[4] !== expected)
+      error($sformatf("%s: UNDERRUN reads %b, expected %b", what, status[4], expected));
+  endtask
 
-  logic [31:0] overrun_lines [0:OVERRUN_EDGES-1];
-  logic [31:0] overrun_lengths [0:7];
+  task automatic flag_counts(string run);
+    $display("%s: %0d STATUS and %0d IRQ_STATUS reads checked against the flags, irq[1] at %0d edges",
+             run, status_reads_checked, irq_reads_checked, irq_edges_checked);
+    $display("%s: OVERRUN rose %0d times and UNDERRUN %0d times", run, overrun_rises, underrun_rises);
+  endtask
 
-  task automatic overrun_script();
+  // Pins and host transfers at each core_clk edge from one of the model's edge scripts. Edge 0
+  // is a bus_clk edge. A transfer is raised two edges ahead of its edge in the script, where the
+  // slave, idle, sees it and raises its ready for one bus_clk cycle. While the core runs after a
+  // RUN, the script leaves sample_out_valid unjudged.
+  localparam int SCRIPT_EDGES = 4096;
+
+  logic [31:0] script_lines [0:SCRIPT_EDGES-1];
+  logic [31:0] script_lengths [0:7];
+
+  task automatic port_script(string name);
+    string base;
     int edges;
     int reads = 0;
     int writes = 0;
     int answered = 0;
     logic [31:0] line;
+    logic [31:0] previous;
     logic [31:0] ahead;
-    logic [3:0] read_expected = 0;
+    logic [4:0] read_expected = 0;
+    logic [15:0] read_address = 0;
     int read_edge = 0;
     int write_edge = 0;
     logic [31:0] word = 32'h0F00_0000;
 
+    base = {source_root, "tests/cases/gen_", name, "/", name};
     for (int i = 0; i < 8; i++)
-      overrun_lengths[i] = 0;
-    $readmemh("tests/cases/gen_overrun/overrun.len.hex", overrun_lengths);
-    $readmemh("tests/cases/gen_overrun/overrun.edges.hex", overrun_lines);
-    edges = overrun_lengths[0];
-    if (edges == 0 || edges > OVERRUN_EDGES)
-      stop_now("overrun script is missing or malformed");
+      script_lengths[i] = 0;
+    $readmemh({base, ".len.hex"}, script_lengths);
+    $readmemh({base, ".edges.hex"}, script_lines);
+    edges = script_lengths[0];
+    if (edges == 0 || edges > SCRIPT_EDGES)
+      stop_now($sformatf("%s script is missing or malformed", name));
 
-    // the script starts with the FIFO empty and the flag clear
+    // the script starts with both FIFOs empty, both flags clear and the core halted
     sample_in_valid <= 0;
+    sample_out_ready <= 0;
     apply_resets(1, 0, RESET_MIN_CYCLES);
     s_axi_bready = 1;
     s_axi_rready = 1;
@@ -2854,9 +2947,10 @@
     for (int e = 0; e < edges; e++) begin
       if (e > 0)
         @(negedge core_clk);
-      line = overrun_lines[e];
+      line = script_lines[e];
+      previous = e > 0 ? script_lines[e - 1] : 32'h0;
       if ((e % 2 == 0) != (bus_clk == 1'b0))
-        stop_now($sformatf("overrun script: edge %0d is out of step with bus_clk", e));
+        stop_now($sformatf("%s script: edge %0d is out of step with bus_clk", name, e));
 
       // pins sampled at edge e
       core_rst_n = line[0];
@@ -2864,63 +2958,70 @@
       sample_in_valid <= line[2];
       if (line[2])
         sample_in_data <= ++word;
-      if (e > 0 && overrun_lines[e - 1][5:4] != 0) begin
+      sample_out_ready <= line[3];
+      if (previous[5:4] != 0) begin
         s_axi_awvalid = 0;
         s_axi_wvalid = 0;
         s_axi_arvalid = 0;
       end
-      if (e + 2 < edges && overrun_lines[e + 2][5:4] != 0) begin
-        ahead = overrun_lines[e + 2];
+      if (e + 2 < edges && script_lines[e + 2][5:4] != 0) begin
+        ahead = script_lines[e + 2];
         s_axi_awaddr = 16'(ahead[10:8]) << 2;
         s_axi_araddr = 16'(ahead[10:8]) << 2;
-        s_axi_wdata = 32'(ahead[15:12]);
+        s_axi_wdata = 32'(ahead[15:11]);
         s_axi_wstrb = 4'hF;
         s_axi_awvalid = ahead[5:4] == 2'd1;
         s_axi_wvalid = ahead[5:4] == 2'd1;
         s_axi_arvalid = ahead[5:4] == 2'd2;
       end
 
-      // what edge e samples
+      // what edge e samples, and the model after edge e - 1
       if (sample_in_ready !== line[16])
-        error($sformatf("overrun script edge %0d: sample_in_ready %b, model %b", e, sample_in_ready, line[16]));
-      if (e > 0 && overrun_expected !== overrun_lines[e - 1][17])
-        error($sformatf("overrun script edge %0d: bench flag %b, model %b", e - 1, overrun_expected,
-                        overrun_lines[e - 1][17]));
+        error($sformatf("%s script edge %0d: sample_in_ready %b, model %b", name, e, sample_in_ready, line[16]));
+      if (!line[6] && sample_out_valid !== line[18])
+        error($sformatf("%s script edge %0d: sample_out_valid %b, model %b", name, e, sample_out_valid, line[18]));
+      if (e > 0 && irq[1] !== previous[21])
+        error($sformatf("%s script edge %0d: irq[1] %b, model %b", name, e - 1, irq[1], previous[21]));
+      if (e > 0 && {irq_error_expected, underrun_expected, overrun_expected} !== {previous[20], previous[19], previous[17]})
+        error($sformatf("%s script edge %0d: bench IRQ_STATUS[1], UNDERRUN, OVERRUN %b%b%b, model %b%b%b", name,
+                        e - 1, irq_error_expected, underrun_expected, overrun_expected, previous[20], previous[19],
+                        previous[17]));
       if (e % 2 == 0) begin
         if (line[5:4] == 2'd1) begin
           writes++;
           write_edge = e;
           if (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready))
-            error($sformatf("overrun script: write to 0x%04h not accepted at edge %0d", s_axi_awaddr, e));
+            error($sformatf("%s script: write to 0x%04h not accepted at edge %0d", name, s_axi_awaddr, e));
         end else if (line[5:4] == 2'd2) begin
           reads++;
-          read_expected = line[23:20];
+          read_expected = line[28:24];
+          read_address = s_axi_araddr;
           read_edge = e;
           if (!(s_axi_arvalid && s_axi_arready))
-            error($sformatf("overrun script: STATUS read not accepted at edge %0d", e));
+            error($sformatf("%s script: read of 0x%04h not accepted at edge %0d", name, s_axi_araddr, e));
         end else if (s_axi_awready || s_axi_arready) begin
-          error($sformatf("overrun script: a transfer accepted at edge %0d, which the script does not plan", e));
+          error($sformatf("%s script: a transfer accepted at edge %0d, which the script does not plan", name, e));
         end
         if (s_axi_bvalid && writes == 1)
-          $display("overrun script: first write accepted at edge %0d, answered at edge %0d", write_edge, e);
+          $display("%s script: first write accepted at edge %0d, answered at edge %0d", name, write_edge, e);
         if (s_axi_bvalid && s_axi_bresp !== OKAY)
-          error($sformatf("overrun script: write answered %0d at edge %0d", s_axi_bresp, e));
+          error($sformatf("%s script: write answered %0d at edge %0d", name, s_axi_bresp, e));
         if (s_axi_rvalid) begin
           answered++;
-          $display("overrun script: read accepted at edge %0d, answered at edge %0d with STATUS 0x%08h, model %04b",
-                   read_edge, e, s_axi_rdata, read_expected);
-          if (s_axi_rresp !== OKAY || s_axi_rdata[3:0] !== read_expected)
-            error($sformatf("overrun script: STATUS read answered %0d with 0x%08h, model bits 3:0 %04b",
-                            s_axi_rresp, s_axi_rdata, read_expected));
+          $display("%s script: read of 0x%04h accepted at edge %0d, answered at edge %0d with 0x%08h, model %05b",
+                   name, read_address, read_edge, e, s_axi_rdata, read_expected);
+          if (s_axi_rresp !== OKAY || s_axi_rdata[4:0] !== read_expected)
+            error($sformatf("%s script: read of 0x%04h answered %0d with 0x%08h, model bits 4:0 %05b", name,
+                            read_address, s_axi_rresp, s_axi_rdata, read_expected));
         end
       end
     end
 
     s_axi_bready = 0;
     s_axi_rready = 0;
-    if (writes != overrun_lengths[2] || reads != overrun_lengths[3] || answered != reads)
-      error($sformatf("overrun script: %0d writes, %0d reads and %0d answers, expected %0d, %0d and %0d",
-                      writes, reads, answered, overrun_lengths[2], overrun_lengths[3], overrun_lengths[3]));
+    if (writes != script_lengths[2] || reads != script_lengths[3] || answered != reads)
+      error($sformatf("%s script: %0d writes, %0d reads and %0d answers, expected %0d, %0d and %0d", name,
+                      writes, reads, answered, script_lengths[2], script_lengths[3], script_lengths[3]));
   endtask
 
   // Words offered until the input FIFO is full
@@ -2996,7 +3097,7 @@
     if (status[0] !== 1'b0 || event_count == events_before)
       error($sformatf("CLEAR_OVERRUN while running: STATUS 0x%08h and %0d EVENT pulses, expected running",
                       status, event_count - events_before));
-    read_expect(IRQ_STATUS, 0, "IRQ_STATUS after CLEAR_OVERRUN while running");
+    expect_irq_status(0, "CLEAR_OVERRUN while running");
 
     // with HALT: halts and clears
     overrun_hold_off("before HALT");
@@ -3005,7 +3106,7 @@
     if (!halted)
       stop_now("HALT with CLEAR_OVERRUN did not halt");
     expect_overrun(0, "HALT with CLEAR_OVERRUN");
-    read_expect(IRQ_STATUS, 1, "IRQ_STATUS after HALT with CLEAR_OVERRUN");
+    expect_irq_status(1, "HALT with CLEAR_OVERRUN");
 
     // alone while halted: nothing else changes
     overrun_hold_off("halted");
@@ -3021,7 +3122,7 @@
                       status & ~32'h8));
     expect_pc(pc, "CLEAR_OVERRUN while halted");
     read_expect(IRQ_STATUS, irq_status, "IRQ_STATUS after CLEAR_OVERRUN while halted");
-    if (event_count != events_before || irq !== 3'b001)
+    if (event_count != events_before || irq[2] !== 1'b0 || irq[0] !== 1'b1)
       error($sformatf("CLEAR_OVERRUN while halted: %0d EVENT pulses, irq %b", event_count - events_before, irq));
 
     // with STEP: one instruction and clears
@@ -3053,8 +3154,10 @@
     code_clear();
     put16(16'h7000);
     code_load();
+    core_error_pending = 1;
     code_start(0);
     wait_irq_halt(200, "illegal instruction");
+    core_error_taken();
     overrun_hold_off("after an illegal instruction");
     write_ok(CTRL, CLEAR_OVERRUN);
     read_status(status);
@@ -3070,12 +3173,15 @@
 
   // A clear and a STATUS read raised together. The write goes first, and the read is accepted two
   // bus_clk edges after the write's response is taken, the shortest spacing of the slave. With
-  // held_off set, a word is held off at the edge offset from the clear's edge.
-  task automatic overrun_clear_read(string what, bit held_off, int offset, output int spacing);
+  // set_edge, the flag's set condition holds at the edge offset from the clear's edge: a word
+  // held off at the full input FIFO for OVERRUN, or the receiver asking at the empty output
+  // FIFO for UNDERRUN.
+  task automatic clear_read(string what, bit underrun, bit set_edge, int offset, output int spacing);
     logic [31:0] data;
+    logic [31:0] clear;
     longint edge_number;
     longint write_edge;
-    longint held_edge;
+    longint set_at;
     longint response_edge = -1;
     longint read_edge = -1;
     bit write_seen = 0;
@@ -3083,17 +3189,24 @@
     bit read_fired = 0;
     bit answered = 0;
     bit expected;
+    bit here;
+    int flag;
     int waited = 0;
 
-    overrun_hold_off({what, ", before the clear"});
+    flag = underrun ? 4 : 3;
+    clear = underrun ? CLEAR_UNDERRUN : CLEAR_OVERRUN;
+    if (underrun)
+      underrun_ask({what, ", before the clear"});
+    else
+      overrun_hold_off({what, ", before the clear"});
     core_cycles(4);
 
     // the idle slave sees the write at the next bus_clk edge and accepts it at the one after
     bus_align();
     write_edge = cycle + 2;
-    held_edge = write_edge + offset;
+    set_at = write_edge + offset;
     s_axi_awaddr = CTRL;
-    s_axi_wdata = CLEAR_OVERRUN;
+    s_axi_wdata = clear;
     s_axi_wstrb = 4'hF;
     s_axi_araddr = STATUS;
     s_axi_awvalid = 1;
@@ -3102,13 +3215,20 @@
     s_axi_bready = 1;
     s_axi_rready = 1;
 
-    while (!answered || held_off && edge_number < held_edge) begin
+    while (!answered || set_edge && edge_number < set_at) begin
       edge_number = cycle;
-      sample_in_valid <= held_off && edge_number == held_edge;
-      if (held_off && edge_number == held_edge && sample_in_ready !== 1'b0)
-        error($sformatf("%s: input FIFO not full at edge %0d", what, edge_number));
-      if (held_off && edge_number == held_edge)
-        sample_in_data <= 32'h0D00_0000 + 32'(offset);
+      here = set_edge && edge_number == set_at;
+      if (underrun) begin
+        sample_out_ready <= here;
+        if (here && sample_out_valid !== 1'b0)
+          error($sformatf("%s: output FIFO not empty at edge %0d", what, edge_number));
+      end else begin
+        sample_in_valid <= here;
+        if (here && sample_in_ready !== 1'b0)
+          error($sformatf("%s: input FIFO not full at edge %0d", what, edge_number));
+        if (here)
+          sample_in_data <= 32'h0D00_0000 + 32'(offset);
+      end
 
       if (bus_clk == 1'b0) begin
         write_fired = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
@@ -3146,7 +3266,10 @@
       if (++waited > AXI_PATIENCE)
         stop_now($sformatf("%s: the clear and the read were not both answered", what));
     end
-    sample_in_valid <= 0;
+    if (underrun)
+      sample_out_ready <= 0;
+    else
+      sample_in_valid <= 0;
     s_axi_bready = 0;
     s_axi_rready = 0;
 
@@ -3156,31 +3279,36 @@
     if (read_edge != response_edge + 4)
       error($sformatf("%s: read accepted at edge %0d, the clear's response taken at edge %0d", what,
                       read_edge, response_edge));
-    expected = held_off && held_edge >= write_edge && held_edge < read_edge;
-    $display("overrun spacing: %s: clear at edge %0d, read at edge %0d, STATUS 0x%08h", what, write_edge,
-             read_edge, data);
-    if (data[3] !== expected)
-      error($sformatf("%s: STATUS 0x%08h read %0d edges after the clear, OVERRUN expected %b", what, data,
-                      spacing, expected));
-    expect_overrun(held_off && held_edge >= write_edge, {what, ", next read"});
+    expected = set_edge && set_at >= write_edge && set_at < read_edge;
+    $display("%s spacing: %s: clear at edge %0d, read at edge %0d, STATUS 0x%08h", underrun ? "underrun" : "overrun",
+             what, write_edge, read_edge, data);
+    if (data[flag] !== expected)
+      error($sformatf("%s: STATUS 0x%08h read %0d edges after the clear, bit %0d expected %b", what, data,
+                      spacing, flag, expected));
+    if (underrun)
+      expect_underrun(set_edge && set_at >= write_edge, {what, ", next read"});
+    else
+      expect_overrun(set_edge && set_at >= write_edge, {what, ", next read"});
   endtask
 
-  // No word, then one word held off at each edge from one before the clear to one after the read
-  task automatic overrun_clear_read_sweep(string where);
+  // No set, then a set at each edge from one before the clear to one after the read
+  task automatic clear_read_sweep(string where, bit underrun);
     int spacing;
     int longest;
     int cases = 1;
+    string what;
 
-    overrun_clear_read({where, ", no word held off"}, 0, 0, spacing);
+    what = underrun ? "receiver asking" : "word held off";
+    clear_read({where, ", no ", what}, underrun, 0, 0, spacing);
     longest = spacing;
     for (int offset = -1; offset <= longest + 1; offset++) begin
-      overrun_clear_read($sformatf("%s, word held off at edge %0d from the clear", where, offset), 1, offset,
-                         spacing);
+      clear_read($sformatf("%s, %s at edge %0d from the clear", where, what, offset), underrun, 1, offset, spacing);
       if (spacing > longest)
         longest = spacing;
       cases++;
     end
-    $display("overrun: %s, STATUS read accepted %0d edges after the clear, %0d cases", where, longest, cases);
+    $display("%s: %s, STATUS read accepted %0d edges after the clear, %0d cases", underrun ? "underrun" : "overrun",
+             where, longest, cases);
   endtask
 
   // Clear and read with a full FIFO, halted and then running
@@ -3189,11 +3317,11 @@
     sample_in_valid <= 0;
     apply_resets(1, 0, RESET_MIN_CYCLES);
     overrun_fill();
-    overrun_clear_read_sweep("halted");
+    clear_read_sweep("halted", 0);
 
     overrun_loop_start();
     overrun_fill();
-    overrun_clear_read_sweep("running");
+    clear_read_sweep("running", 0);
     halt_core("overrun spacing");
   endtask
 
@@ -3387,10 +3515,367 @@
   task automatic run_overrun();
     in_direct = 1;
     in_withdraw = 1;
-    overrun_script();
+    port_script("overrun");
     overrun_spacing();
     overrun_controls();
     overrun_wait_sleep();
-    $display("overrun: %0d STATUS reads checked against the flag", status_reads_checked);
+    flag_counts("overrun");
+    sample_in_valid <= 0;
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Output underrun
+  // ------------------------------------------------------------------------------------------
+
+  // One output word for each RUN: the core pushes R0 and halts, and the next RUN branches back.
+  // The underrun script starts the core by RUN alone, and a core reset keeps the code.
+  task automatic underrun_push_code();
+    code_clear();
+    put32(movi(0, 16'h5A5A));             // 0
+    put16(out_reg(0));                    // 2
+    put16(halt());                        // 3
+    put32(branch(0, 0, 0));               // 4
+    put16(nop());                         // 6 slot
+    put16(nop());                         // 7 slot
+  endtask
+
+  // The receiver asks at one edge while the output FIFO is empty
+  task automatic underrun_ask(string what);
+    @(negedge core_clk);
+    if (sample_out_valid !== 1'b0)
+      error($sformatf("%s: output FIFO not empty before the receiver asks", what));
+    sample_out_ready <= 1;
+    @(negedge core_clk);
+    sample_out_ready <= 0;
+    expect_underrun(1, what);
+  endtask
+
+  // The receiver takes every word and then waits, with the FIFO empty
+  task automatic underrun_drain(string what);
+    int waited = 0;
+    @(negedge core_clk);
+    sample_out_ready <= 1;
+    do begin
+      @(negedge core_clk);
+      if (++waited > 200)
+        stop_now($sformatf("%s: the output FIFO does not empty", what));
+    end while (sample_out_valid !== 1'b0);
+    sample_out_ready <= 0;
+  endtask
+
+  // The loop EVENT, ADDQ R1, BR 0 of the overrun run, entered after three output words
+  task automatic underrun_loop_start(bit ready);
+    code_clear();
+    put16(event_pulse());                 // 0
+    put16(addq(1, 1));                    // 1
+    put32(branch(0, 0, 0));               // 2
+    put16(nop());                         // 4 slot
+    put16(nop());                         // 5 slot
+    put16(out_reg(0));                    // 6
+    put16(out_reg(0));                    // 7
+    put16(out_reg(0));                    // 8
+    put32(branch(0, 0, 0));               // 9
+    put16(nop());                         // 11 slot
+    put16(nop());                         // 12 slot
+
+    sample_out_ready <= 0;
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    code_start(6);
+    core_cycles(40);
+    sample_out_ready <= ready;
+    core_cycles(10);
+    sample_out_ready <= 0;
+  endtask
+
+  task automatic expect_running(string what);
+    logic [31:0] status;
+    int events_before;
+    events_before = event_count;
+    core_cycles(40);
+    read_status(status);
+    if (status[1:0] !== 2'b00 || event_count == events_before)
+      error($sformatf("%s: STATUS 0x%08h and %0d EVENT pulses, expected running", what, status,
+                      event_count - events_before));
+  endtask
+
+  // The flag sets whatever the core does, since the stream runs dry all the same
+  task automatic underrun_core_states();
+    logic [31:0] status;
+    logic [31:0] pc;
+    bit halted;
+
+    // running: three words wait until the receiver asks, then the FIFO runs dry
+    underrun_loop_start(0);
+    read_status(status);
+    if (status[21:16] != 3 || status[4] !== 1'b0)
+      error($sformatf("running: STATUS 0x%08h, expected three output words and no UNDERRUN", status));
+    underrun_drain("running");
+    expect_underrun(0, "running, after the last word left");
+    underrun_ask("running");
+    expect_running("set while running");
+    halt_core("underrun running");
+
+    // halted: the words of a halted program leave, then the receiver asks
+    code_clear();
+    for (int i = 0; i < 3; i++)
+      put16(out_reg(0));
+    put16(halt());
+    sample_out_ready <= 0;
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    code_start(0);
+    wait_irq_halt(200, "underrun halted");
+    sample_out_ready <= 1;
+    core_cycles(20);
+    sample_out_ready <= 0;
+    read_status(status);
+    if (status[4:0] !== 5'b10001 || status[21:16] != 0)
+      error($sformatf("halted: STATUS 0x%08h, expected UNDERRUN, halted and an empty FIFO", status));
+
+    // asleep: a WAIT for a full input FIFO sleeps, and the receiver empties the output FIFO
+    code_clear();
+    for (int i = 0; i < 3; i++)
+      put16(out_reg(0));
+    put16(wait_for(63));
+    put16(halt());
+    sample_out_ready <= 0;
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    code_start(0);
+    core_cycles(60);
+    read_status(status);
+    if (status[1:0] !== 2'b10 || status[21:16] != 3)
+      error($sformatf("asleep: STATUS 0x%08h, expected waiting with three output words", status));
+    underrun_drain("asleep");
+    expect_underrun(0, "asleep, after the last word left");
+    underrun_ask("asleep");
+    read_status(status);
+    if (status[1:0] !== 2'b10)
+      error($sformatf("asleep: STATUS 0x%08h after the set, expected still waiting", status));
+
+    // a clear while asleep leaves the core asleep
+    write_ok(CTRL, CLEAR_UNDERRUN);
+    read_status(status);
+    if (status[4:0] !== 5'b00010)
+      error($sformatf("asleep: STATUS 0x%08h after CLEAR_UNDERRUN, expected waiting and no UNDERRUN", status));
+    underrun_ask("asleep, after the clear");
+    halt_core("underrun asleep");
+
+    // single-stepped: each step pushes one word, which the asking receiver takes at once
+    code_clear();
+    for (int i = 0; i < 4; i++)
+      put16(out_reg(0));
+    put16(halt());
+    sample_out_ready <= 0;
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    write_ok(IRQ_ENABLE, 32'h7);
+    sample_out_ready <= 1;
+    core_cycles(40);
+    expect_underrun(0, "stepping, no word left yet");
+    step_core("underrun step");
+    expect_underrun(1, "stepping, after one word left");
+
+    // a STEP with the clear steps and clears while the receiver waits
+    sample_out_ready <= 0;
+    read_pc(pc);
+    write_ok(CTRL, STEP | CLEAR_UNDERRUN);
+    core_cycles(10);
+    wait_halted(200, halted);
+    if (!halted)
+      stop_now("STEP with CLEAR_UNDERRUN did not halt again");
+    expect_underrun(0, "STEP with CLEAR_UNDERRUN");
+    expect_pc(pc + 1, "STEP with CLEAR_UNDERRUN");
+    read_status(status);
+    if (status[21:16] != 1)
+      error($sformatf("STEP with CLEAR_UNDERRUN: STATUS 0x%08h, expected one output word", status));
+    underrun_drain("stepping");
+    expect_underrun(0, "stepping, after the word left");
+    underrun_ask("stepping");
+  endtask
+
+  // CLEAR_UNDERRUN alone and with RUN, HALT, STEP and CLEAR_OVERRUN, from a running and a
+  // halted core
+  task automatic underrun_controls();
+    logic [31:0] status;
+    logic [31:0] status_after;
+    logic [31:0] pc;
+    logic [31:0] irq_status;
+    int events_before;
+    bit halted;
+
+    underrun_loop_start(1);
+
+    // alone while running: the core keeps running
+    underrun_ask("running");
+    read_expect(CTRL, 0, "CTRL with UNDERRUN set");
+    write_ok(CTRL, CLEAR_UNDERRUN);
+    expect_underrun(0, "CLEAR_UNDERRUN while running");
+    expect_running("CLEAR_UNDERRUN while running");
+    expect_irq_status(0, "CLEAR_UNDERRUN while running");
+
+    // with HALT: halts and clears
+    underrun_ask("before HALT");
+    write_ok(CTRL, HALT | CLEAR_UNDERRUN);
+    wait_halted(200, halted);
+    if (!halted)
+      stop_now("HALT with CLEAR_UNDERRUN did not halt");
+    expect_underrun(0, "HALT with CLEAR_UNDERRUN");
+    expect_irq_status(1, "HALT with CLEAR_UNDERRUN");
+
+    // alone while halted: nothing else changes
+    underrun_ask("halted");
+    read_status(status);
+    read_pc(pc);
+    read_ok(IRQ_STATUS, irq_status);
+    events_before = event_count;
+    write_ok(CTRL, CLEAR_UNDERRUN);
+    core_cycles(20);
+    read_status(status_after);
+    if (status_after !== (status & ~32'h10))
+      error($sformatf("CLEAR_UNDERRUN while halted: STATUS 0x%08h, expected 0x%08h", status_after,
+                      status & ~32'h10));
+    expect_pc(pc, "CLEAR_UNDERRUN while halted");
+    read_expect(IRQ_STATUS, irq_status, "IRQ_STATUS after CLEAR_UNDERRUN while halted");
+    if (event_count != events_before || irq[2] !== 1'b0 || irq[0] !== 1'b1)
+      error($sformatf("CLEAR_UNDERRUN while halted: %0d EVENT pulses, irq %b", event_count - events_before, irq));
+
+    // with STEP: one instruction and clears
+    for (int i = 0; i < 3; i++) begin
+      underrun_ask("before STEP");
+      read_pc(pc);
+      write_ok(CTRL, STEP | CLEAR_UNDERRUN);
+      core_cycles(10);
+      wait_halted(200, halted);
+      if (!halted)
+        stop_now("STEP with CLEAR_UNDERRUN did not halt again");
+      expect_underrun(0, "STEP with CLEAR_UNDERRUN");
+      expect_pc(overrun_loop_next(pc), "STEP with CLEAR_UNDERRUN");
+    end
+
+    // with CLEAR_OVERRUN: each clear bit acts on its own flag alone
+    overrun_fill();
+    overrun_hold_off("both flags set");
+    underrun_ask("both flags set");
+    write_ok(CTRL, CLEAR_OVERRUN);
+    read_status(status);
+    if (status[4:3] !== 2'b10)
+      error($sformatf("CLEAR_OVERRUN alone: STATUS 0x%08h, expected UNDERRUN alone", status));
+    overrun_hold_off("both flags set again");
+    write_ok(CTRL, CLEAR_UNDERRUN);
+    read_status(status);
+    if (status[4:3] !== 2'b01)
+      error($sformatf("CLEAR_UNDERRUN alone: STATUS 0x%08h, expected OVERRUN alone", status));
+    underrun_ask("both flags set once more");
+    write_ok(CTRL, CLEAR_OVERRUN | CLEAR_UNDERRUN);
+    read_status(status);
+    if (status[4:3] !== 2'b00 || status[1:0] !== 2'b01)
+      error($sformatf("both clears: STATUS 0x%08h, expected halted and both flags clear", status));
+
+    // with RUN: resumes and clears
+    underrun_ask("before RUN");
+    write_ok(CTRL, RUN | CLEAR_UNDERRUN);
+    expect_running("RUN with CLEAR_UNDERRUN");
+    expect_underrun(0, "RUN with CLEAR_UNDERRUN");
+
+    // a core reset clears and disarms it, a bus reset alone does neither
+    underrun_ask("before a bus reset");
+    pulse_reset(0, 1, RESET_MIN_CYCLES);
+    core_cycles(8);
+    expect_underrun(1, "after a bus reset");
+    write_ok(CTRL, CLEAR_UNDERRUN);
+    underrun_ask("after a bus reset");
+    sample_out_ready <= 1;
+    pulse_reset(1, 0, RESET_MIN_CYCLES);
+    core_cycles(40);
+    expect_underrun(0, "receiver asking after a core reset");
+    sample_out_ready <= 0;
+  endtask
+
+  // The error interrupt during a lasting underrun, and its timing at the pin
+  task automatic underrun_interrupt();
+    logic [31:0] status;
+
+    underrun_loop_start(1);
+    halt_core("underrun interrupt");
+    write_ok(CTRL, CLEAR_UNDERRUN);
+    write_ok(IRQ_STATUS, 32'h7);
+    read_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS before the lasting underrun");
+
+    // the receiver keeps asking: bit 1 rises once, and stays clear once cleared
+    @(negedge core_clk);
+    sample_out_ready <= 1;
+    @(negedge core_clk);
+    if (irq[1] !== 1'b0)
+      error("lasting underrun: irq[1] high at the edge that sets UNDERRUN");
+    @(negedge core_clk);
+    if (irq[1] !== 1'b1)
+      error("lasting underrun: irq[1] low one edge after UNDERRUN set");
+    write_ok(IRQ_STATUS, 32'h2);
+    core_cycles(40);
+    if (irq[1] !== 1'b0)
+      error("lasting underrun: irq[1] high after IRQ_STATUS bit 1 was cleared");
+    read_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS in a lasting underrun, bit 1 cleared");
+
+    // a clear loses to the lasting set, so the flag stays and does not rise again
+    write_ok(CTRL, CLEAR_UNDERRUN);
+    core_cycles(40);
+    expect_underrun(1, "lasting underrun, after CLEAR_UNDERRUN");
+    read_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS in a lasting underrun, after CLEAR_UNDERRUN");
+
+    // once the receiver pauses the clear wins, and its next request raises bit 1 again
+    sample_out_ready <= 0;
+    write_ok(CTRL, CLEAR_UNDERRUN);
+    expect_underrun(0, "receiver paused, after CLEAR_UNDERRUN");
+    read_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS with the receiver paused, after CLEAR_UNDERRUN");
+    underrun_ask("receiver asking again");
+    read_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS with the receiver asking again");
+
+    // with its enable clear, bit 1 sets but irq[1] waits for the enable
+    write_ok(IRQ_ENABLE, 32'h5);
+    write_ok(IRQ_STATUS, 32'h2);
+    write_ok(CTRL, CLEAR_UNDERRUN);
+    underrun_ask("error interrupt disabled");
+    core_cycles(10);
+    if (irq[1] !== 1'b0)
+      error("irq[1] high with IRQ_ENABLE bit 1 clear");
+    read_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS with the error interrupt disabled");
+    write_ok(IRQ_ENABLE, 32'h7);
+    if (irq[1] !== 1'b1)
+      error("irq[1] low after IRQ_ENABLE bit 1 was set");
+    read_status(status);
+    if (status[4:0] !== 5'b10001)
+      error($sformatf("error interrupt: STATUS 0x%08h, expected UNDERRUN and halted", status));
+  endtask
+
+  // Clear and read with an empty output FIFO, halted and then running
+  task automatic underrun_spacing();
+    underrun_loop_start(1);
+    halt_core("underrun spacing");
+    clear_read_sweep("halted", 1);
+    write_ok(IRQ_STATUS, 32'h7);
+    write_ok(CTRL, RUN);
+    clear_read_sweep("running", 1);
+    halt_core("underrun spacing");
+  endtask
+
+  task automatic run_underrun();
+    in_direct = 1;
+    in_withdraw = 1;
+    out_direct = 1;
+    streams_clear();
+    out_checking = 0;
+    sample_out_ready <= 0;
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    underrun_push_code();
+    code_load();
+    port_script("underrun");
+    underrun_core_states();
+    underrun_controls();
+    underrun_interrupt();
+    underrun_spacing();
+    flag_counts("underrun");
+    sample_out_ready <= 0;
     sample_in_valid <= 0;
   endtask
