@@ -578,6 +578,49 @@ sources.VSS = [
   ["TopMetal1", 1590.08, 1162.50],
 ]
 
+# Release 1.4 power recovery at the same throughput
+# 31.98 mW is 90% of release 1.3's 35.53 mW in the FIR window. The bench figures hold 1.3's.
+[[goal]]
+figure = "power_mw"
+max = 31.98
+
+[[goal]]
+figure = "bench_fir_cycles_per_sample"
+max = 37.62
+
+[[goal]]
+figure = "bench_branch_target_cycles"
+max = 4
+
+[[goal]]
+figure = "bench_mac_stall_cycles"
+max = 0
+
+# recorded only
+[[goal]]
+figure = "workload_energy_nj"
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "sequential_power_mw"
+
+[[goal]]
+figure = "combinational_power_mw"
+
+[[goal]]
+figure = "macro_power_mw"
+
+[[goal]]
+figure = "internal_power_mw"
+
+[[goal]]
+figure = "switching_power_mw"
+
+[[goal]]
+figure = "leakage_power_mw"
+
 # Hand-off views committed under views/, against the ones that make views builds
 [[rebuilt]]
 committed = "views/izar_dsp.lef"
