@@ -545,7 +545,14 @@ module izar_core #(
   logic        y_premodify;
   logic [1:0]  y_pointer_low;
 
-  assign set_value = seta_from_register ? read_data_b[10:0] : seta_immediate;
+  // The SETA operand reaches an address unit only while a SETA for it is decoded, so that the
+  // port b reads of other instructions leave the pointer registers' data pins still.
+  logic [10:0] x_set_value;
+  logic [10:0] y_set_value;
+
+  assign set_value   = seta_from_register ? read_data_b[10:0] : seta_immediate;
+  assign x_set_value = (is_seta && !seta_unit) ? set_value : 11'd0;
+  assign y_set_value = (is_seta && seta_unit) ? set_value : 11'd0;
 
   izar_agu u_x_agu (
     .clk            (pipe_clk),
@@ -557,7 +564,7 @@ module izar_core #(
     .set_enable     (issue && is_seta && !seta_unit),
     .set_register   (seta_register),
     .set_pointer    (seta_pointer),
-    .set_value      (set_value),
+    .set_value      (x_set_value),
     .address        (x_address),
     .second_row     (x_second_row),
     .premodify      (x_premodify),
@@ -574,7 +581,7 @@ module izar_core #(
     .set_enable     (issue && is_seta && seta_unit),
     .set_register   (seta_register),
     .set_pointer    (seta_pointer),
-    .set_value      (set_value),
+    .set_value      (y_set_value),
     .address        (y_address),
     .second_row     (y_second_row),
     .premodify      (y_premodify),

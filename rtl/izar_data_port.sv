@@ -43,6 +43,10 @@ module izar_data_port (
   assign low_data  = store_data[15:0];
   assign high_data = store_data[31:16];
 
+  // Data and mask pins are held at 0 unless the decoded instruction is a store, since each
+  // toggle costs macro power even while the bank is disabled. The address pins still follow
+  // the pointer.
+  //
   // A 32-bit access at an odd halfword takes its high half from the other
   // bank, also when it wraps in a modulo buffer, so the bank enables, masks
   // and halves follow from the low address bits alone. The enables use the
@@ -84,9 +88,10 @@ module izar_data_port (
         bank_enable[bank]     = access && enable_here;
         bank_write[bank]      = access && write && enable_here;
         bank_address[bank]    = low_here ? address[10:2] : second_row;
-        bank_write_data[bank] = {half1_low ? low_data : high_data,
-                                 half0_low ? low_data : high_data};
-        bank_mask[bank]       = {{16{mask_half1}}, {16{mask_half0}}};
+        bank_write_data[bank] = write ? {half1_low ? low_data : high_data,
+                                         half0_low ? low_data : high_data}
+                                      : 32'd0;
+        bank_mask[bank]       = {{16{write && mask_half1}}, {16{write && mask_half0}}};
       end
     end
   end
