@@ -314,10 +314,10 @@ proc clock_net {inst} {
 set_propagated_clock [all_clocks]
 
 # SRAM banks
-# Each bank gets its own gate for its 32 read registers, a copy of the gate that the two
-# banks of a memory share. A node buffer then drives the macro's clock pin (through one
-# buffer of its own) and that gate, so the macro clock is early by one gate delay against
-# its registers and never late.
+# Each bank needs its own gate for its 32 read registers. Where the RTL gives both banks of a
+# memory one enable, the shared gate is copied. A node buffer then drives the macro's clock
+# pin (through one buffer of its own) and that gate, so the macro clock is early by one gate
+# delay against its registers and never late.
 proc bank_registers {macro} {
   set registers {}
   foreach iterm [$macro getITerms] {
@@ -366,32 +366,50 @@ proc move_to_centre {inst others} {
 set banks {}
 set bank_nodes {}
 set bank_gates {}
+# The gate of one bank's registers, which must clock nothing else
+proc bank_gate {registers} {
+  set net [[[lindex $registers 0] findITerm CLK] getNet]
+  set gate [[output_driver $net] getInst]
+  foreach register $registers {
+    if {[[$register findITerm CLK] getNet] ne $net} {
+      error "read register [$register getName] is not on the gate [$gate getName]"
+    }
+  }
+  return $gate
+}
+
 foreach memory {p x y} {
   set macro0 [bank_macro u_${memory}mem0]
   set macro1 [bank_macro u_${memory}mem1]
   set registers0 [bank_registers $macro0]
   set registers1 [bank_registers $macro1]
-  set shared [[[lindex $registers0 0] findITerm CLK] getNet]
-  set gate [[output_driver $shared] getInst]
-  foreach register [concat $registers0 $registers1] {
-    if {[[$register findITerm CLK] getNet] ne $shared} {
-      error "read register [$register getName] is not on the shared gate [$gate getName]"
+  set gate [bank_gate $registers0]
+  set shared [expr {[[[lindex $registers1 0] findITerm CLK] getNet] eq [[$gate findITerm GCLK] getNet]}]
+
+  if {$shared} {
+    bank_gate [concat $registers0 $registers1]
+    set copy [odb::dbInst_create $block [$gate getMaster] "u_${memory}mem1_read_gate"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set gated [odb::dbNet_create $block "u_${memory}mem1_read_clock"]
+    $gated setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated
+    foreach register $registers1 {
+      set pin [$register findITerm CLK]
+      $pin disconnect
+      $pin connect $gated
+    }
+    $copy setPlacementStatus PLACED
+  } else {
+    set copy [bank_gate $registers1]
+  }
+  foreach bank_gate [list $gate $copy] registers [list $registers0 $registers1] {
+    set loads [llength [[[$bank_gate findITerm GCLK] getNet] getITerms]]
+    if {$loads != [llength $registers] + 1} {
+      error "the read gate [$bank_gate getName] of u_${memory}mem clocks [expr {$loads - 1}] pins, not its [llength $registers] registers"
     }
   }
-
-  set copy [odb::dbInst_create $block [$gate getMaster] "u_${memory}mem1_read_gate"]
-  foreach pin {CLK GATE SCE} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-  }
-  set gated [odb::dbNet_create $block "u_${memory}mem1_read_clock"]
-  $gated setSigType CLOCK
-  [$copy findITerm GCLK] connect $gated
-  foreach register $registers1 {
-    set pin [$register findITerm CLK]
-    $pin disconnect
-    $pin connect $gated
-  }
-  $copy setPlacementStatus PLACED
   move_to_centre $copy $registers1
   move_to_centre $gate $registers0
 

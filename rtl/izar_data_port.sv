@@ -37,6 +37,7 @@ module izar_data_port (
 );
 
   // bank requests
+  logic [1:0]  bank_read;
   logic [15:0] low_data;
   logic [15:0] high_data;
 
@@ -75,6 +76,7 @@ module izar_data_port (
     assign pointer_here     = pointer_low_here
                               || (size32 && (pointer_low_here ? !pointer_low[0] : pointer_low[0]));
     assign enable_here      = premodify || pointer_here;
+    assign bank_read[bank]  = access && !write && enable_here;
 
     always_comb begin
       if (host_slot) begin
@@ -105,11 +107,15 @@ module izar_data_port (
   logic [1:0] high_select_e2;
   logic       size32_e2;
 
+  logic [1:0] bank_read_e1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_e1 <= 1'b0;
+      load_e1      <= 1'b0;
+      bank_read_e1 <= 2'd0;
     end else if (advance) begin
-      load_e1 <= access && !write;
+      load_e1      <= access && !write;
+      bank_read_e1 <= bank_read;
     end
   end
 
@@ -138,11 +144,13 @@ module izar_data_port (
   end
 
   // read registers, straight from the macro outputs
+  // Each bank's register loads only after a read of that bank. A load never selects a half
+  // of a bank that it did not enable, and a host read captures both.
   logic [31:0] read_register [2];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_read
     always_ff @(posedge memory_clk) begin
-      if (load_e1 || host_capture) begin
+      if (bank_read_e1[bank] || host_capture) begin
         read_register[bank] <= bank_read_data[bank];
       end
     end
