@@ -35,20 +35,26 @@ module izar_regfile (
   logic [15:0] zero_flags;
 
   // storage, port 1 wins on the same register
+  // A register's data pins see a write port's data only while that port selects it, so the
+  // rows that the program does not write stay still while the write buses toggle.
   for (genvar index = 0; index < 16; index++) begin : g_register
-    logic select0;
-    logic select1;
+    logic        select0;
+    logic        select1;
+    logic [31:0] data;
+    logic        zero;
 
     assign select0 = write0_enable && (write0_address == 4'(index));
     assign select1 = write1_enable && (write1_address == 4'(index));
+    assign data    = ({32{select1}} & write1_data) | ({32{select0 && !select1}} & write0_data);
+    assign zero    = (select1 && write1_zero) || (select0 && !select1 && write0_zero);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         registers[index]  <= 32'd0;
         zero_flags[index] <= 1'b1;
       end else if (select0 || select1) begin
-        registers[index]  <= select1 ? write1_data : write0_data;
-        zero_flags[index] <= select1 ? write1_zero : write0_zero;
+        registers[index]  <= data;
+        zero_flags[index] <= zero;
       end
     end
   end
