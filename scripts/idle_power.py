@@ -12,13 +12,13 @@ import spares
 from simulation import HERE, SRAM_MODELS, fail, need_files, run, write_cell_models, write_netlist
 
 IDLE_LIMIT_PCT = 15.0
-WINDOWS = ("active", "idle")
+WINDOWS = ("active", "idle", "filterbank")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 BRANCHES = ("always on", "memory gate", "pipeline gate", "bus side", "no clock", "spare")
 BRANCH_LABELS = {"always on": "always on (core_clk)", "memory gate": "memory gate", "pipeline gate": "pipeline gate",
                  "bus side": "bus side (bus_clk)", "no clock": "no clock (test pins, ties)",
                  "spare": "spare cells (tied off)"}
-WINDOW_NAMES = {"active": "workload", "idle": "idle"}
+WINDOW_NAMES = {"active": "workload", "idle": "idle", "filterbank": "filterbank"}
 
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
@@ -87,11 +87,24 @@ def measure():
         fail(f"the workload run fails on the netlist, see {work}/workload.log")
     figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.eE+]+)$", transcript, re.M))
     windows = {}
-    for window in WINDOWS:
+    for window in ("active", "idle"):
         try:
             windows[window] = (float(figures[f"{window}_start_ns"]), float(figures[f"{window}_end_ns"]))
         except KeyError:
             fail(f"the workload run prints no FIGURE {window}_start_ns and {window}_end_ns")
+
+    # The filterbank window comes from the stream ports (power_dump.sv), and it must hold every
+    # output that the bench announced for the program and end before the FIR window.
+    marks = re.findall(r"^WINDOW filterbank ([-\d.]+) ([-\d.]+) (\d+)$", transcript, re.M)
+    announced = re.search(r"^program filterbank: \d+ words, \d+ in, (\d+) out$", transcript, re.M)
+    if len(marks) != 1 or not announced:
+        fail(f"the workload run marks no filterbank window, see {work}/workload.log")
+    windows["filterbank"] = (float(marks[0][0]), float(marks[0][1]))
+    if int(marks[0][2]) != int(announced.group(1)):
+        fail(f"the filterbank window holds {marks[0][2]} output handshakes, the program {announced.group(1)}")
+    if windows["filterbank"][1] >= windows["active"][0]:
+        fail(f"the filterbank window {windows['filterbank']} does not end before the FIR window")
+    for window in WINDOWS:
         if windows[window][1] <= windows[window][0]:
             fail(f"the {window} window is empty: {windows[window]}")
 
@@ -120,7 +133,8 @@ def measure():
     def power(window):
         settings = dict(os.environ, POWER_DB=args.database, POWER_LIBS=" ".join(libraries), POWER_SDC=args.sdc,
                         POWER_SPEF=args.spef, POWER_VCD=f"{work}/{window}_scalar.vcd",
-                        POWER_SCOPE="izar_power_dump/bench/dut", POWER_DETAIL=f"{work}/{window}_detail.txt")
+                        POWER_SCOPE="izar_power_dump/bench/dut", POWER_DETAIL=f"{work}/{window}_detail.txt",
+                        POWER_PINS=f"{work}/{window}_pins.txt")
         return run(["openroad", "-no_init", "-exit", os.path.join(HERE, "idle_power.tcl")], 900,
                    os.path.join(work, f"{window}_power.log"), env=settings)
 
@@ -207,12 +221,12 @@ def check():
     need_files(args.result)
     result = json.load(open(args.result))
     try:
-        active, idle = (result["windows"][window] for window in WINDOWS)
+        active, idle, filterbank = (result["windows"][window] for window in WINDOWS)
     except KeyError:
-        fail(f"{args.result} holds no workload and idle windows")
+        fail(f"{args.result} holds no workload, idle and filterbank windows")
     if "spare_flops" not in result:
         fail(f"{args.result} lists no spare flops, so it is older than this check and must be measured again")
-    estimate = "estimated" in (active["parasitics"], idle["parasitics"])
+    estimate = "estimated" in (active["parasitics"], idle["parasitics"], filterbank["parasitics"])
     period_ns = 2.0e9 / result["port_hz"]["core_clk"]
 
     print(f"database {result['database']}")
@@ -220,15 +234,27 @@ def check():
     print(f"power: {result['tool']}, {result['corner']}, parasitics {active['parasitics']}"
           f"{', so the figures are estimates' if estimate else ''}")
     print("windows: workload is fir64 from its first to its last output, idle is the WAIT that follows with "
-          "both clocks running and no stream or bus traffic")
-    print(f"{'window':8} {'from ns':>10} {'to ns':>10} {'cycles':>7} {'cells mW':>9} {'clock mW':>9} "
+          "both clocks running and no stream or bus traffic, filterbank is the first program from its first "
+          "input to its last output handshake")
+    print(f"{'window':10} {'from ns':>10} {'to ns':>10} {'cycles':>7} {'cells mW':>9} {'clock mW':>9} "
           f"{'macros mW':>10} {'annotated':>9}")
     for window in WINDOWS:
         figures = result["windows"][window]
         cycles = (figures["to_ns"] - figures["from_ns"]) / period_ns
-        print(f"{WINDOW_NAMES[window]:8} {figures['from_ns']:10.1f} {figures['to_ns']:10.1f} {cycles:7.0f} "
+        print(f"{WINDOW_NAMES[window]:10} {figures['from_ns']:10.1f} {figures['to_ns']:10.1f} {cycles:7.0f} "
               f"{figures['standard_mw']:9.3f} {figures['groups_mw']['Clock']:9.3f} "
               f"{figures['groups_mw']['Macro']:10.3f} {figures['annotated_pct']:8.1f}%")
+
+    # Power by group
+    print()
+    print("power by group (report_power), mW")
+    print(f"{'window':10} {'sequential':>10} {'combinational':>13} {'clock':>8} {'cells':>8} {'macros':>8} "
+          f"{'total':>8}")
+    for window in WINDOWS:
+        groups = result["windows"][window]["groups_mw"]
+        print(f"{WINDOW_NAMES[window]:10} {groups['Sequential']:10.3f} {groups['Combinational']:13.3f} "
+              f"{groups['Clock']:8.3f} {result['windows'][window]['standard_mw']:8.3f} {groups['Macro']:8.3f} "
+              f"{groups['Total']:8.3f}")
 
     # Idle power by clock branch
     print()

@@ -39,4 +39,17 @@ foreach clock [all_clocks] {
   puts $out "port [get_name $clock] [expr {2.0e9 / [get_property $clock period]}]"
 }
 close $out
+
+# Activity of every cell pin, for the power breakdown
+if {[info exists ::env(POWER_PINS)] && $::env(POWER_PINS) ne ""} {
+  set out [open $::env(POWER_PINS) w]
+  foreach inst [get_cells *] {
+    set name [[sta::sta_to_db_inst $inst] getName]
+    foreach pin [get_pins -of_objects $inst] {
+      lassign [get_property $pin activity] rate duty origin
+      puts $out "pin $name [get_property $pin lib_pin_name] $rate $duty $origin"
+    }
+  }
+  close $out
+}
 puts "done"

@@ -9,6 +9,33 @@ module izar_power_dump;
   real   to_ns;
   string file_name;
 
+  // Filterbank window
+  // The workload's first program runs from its first input handshake after a core reset to
+  // its last output handshake before the core reset that starts the next program. The bench
+  // prints no figure for it, so the ports mark it here.
+  real filterbank_from_ns = -1.0;
+  real filterbank_to_ns = -1.0;
+  int  filterbank_outputs = 0;
+  bit  filterbank_over = 0;
+
+  always @(posedge bench.core_clk) begin
+    if (bench.core_rst_n && !filterbank_over) begin
+      if (filterbank_from_ns < 0.0 && bench.sample_in_valid && bench.sample_in_ready)
+        filterbank_from_ns = $realtime;
+      if (filterbank_from_ns >= 0.0 && bench.sample_out_valid && bench.sample_out_ready) begin
+        filterbank_to_ns = $realtime;
+        filterbank_outputs++;
+      end
+    end
+  end
+
+  always @(negedge bench.core_rst_n) begin
+    if (filterbank_from_ns >= 0.0 && !filterbank_over) begin
+      filterbank_over = 1;
+      $display("WINDOW filterbank %0.1f %0.1f %0d", filterbank_from_ns, filterbank_to_ns, filterbank_outputs);
+    end
+  end
+
   // The run ends with the window, since the simulator cannot stop a dump once started.
   initial begin
     if ($value$plusargs("dump_file=%s", file_name)) begin
