@@ -155,3 +155,11 @@ own-scan-shift-bad:
 	  $(OPENROAD) tests/cases/scan_shift_bad/damage.tcl)
 	$(call own_check_bad,scan_shift,python3 scripts/scan_shift.py $(OWN_WORK)/bad_scan_shift.odb \
 	  --chains $(OWN_CHAINS) --work $(OWN_WORK)/scan_shift_bad,tests/cases/scan_shift_bad/expected_failures.txt)
+
+# Power breakdown on a sign-off power folder whose instance table is cut off in its sixth line
+.PHONY: power-breakdown-bad
+power-breakdown-bad:
+	$(call own_check_bad,power_breakdown,openroad -python -exit scripts/power_breakdown.py $(OWN_DB) \
+	  --signoff tests/cases/power_breakdown_bad --liberty $(word 1,$(TYPICAL_LIBS)) \
+	  --macro-liberty $(word 2,$(TYPICAL_LIBS)) --out $(OWN_WORK)/power_breakdown_bad --run bad,\
+	  tests/cases/power_breakdown_bad/expected_failures.txt)
