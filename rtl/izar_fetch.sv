@@ -371,6 +371,9 @@ module izar_fetch (
     end
   end
 
+  // A position at or past the halfwords held in this cycle keeps its value. Whatever it
+  // would take lies past the count after the edge too, and no halfword past the count is
+  // used before its position is loaded again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int position = 0; position < 8; position++) begin
@@ -378,11 +381,13 @@ module izar_fetch (
       end
     end else begin
       for (int position = 0; position < 8; position++) begin
-        case (consumed)
-          2'd1:    buffer[position] <= stream[position + 1];
-          2'd2:    buffer[position] <= stream[position + 2];
-          default: buffer[position] <= stream[position];
-        endcase
+        if (4'(position) < total) begin
+          case (consumed)
+            2'd1:    buffer[position] <= stream[position + 1];
+            2'd2:    buffer[position] <= stream[position + 2];
+            default: buffer[position] <= stream[position];
+          endcase
+        end
       end
     end
   end
