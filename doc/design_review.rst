@@ -6,7 +6,10 @@ requirements alone. Each finding below is a case that fails on the plan as it
 stood, with the change made and the test or run that shows the change. A
 second reading of the plan added the cases R-1 to R-6. The plan of release
 1.3, which adds the output underrun flag as a metal-only ECO on the spare cells
-of release 1.2, was reviewed in the same way and gave DR-12 to DR-16.
+of release 1.2, was reviewed in the same way and gave DR-12 to DR-16. The plan
+of release 1.4, a new layout of the function of 1.3 with at least 10% less
+workload power, was read for failures at limits, mode changes and budgets
+before it was filed, and gave DR-17 to DR-21.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +230,75 @@ of release 1.2, was reviewed in the same way and gave DR-12 to DR-16.
        bound is the exact count of the working build (112), set before the
        release run.
      - the ``nets_rerouted`` goal of the 1.3 sign-off configuration
+   * - DR-17
+     - The clock measure first aimed at flops that already have a leaf gate.
+       Synthesis (``clockgate``) gates every group of four or more flops with
+       one enable, which gives 98 of the 168 gates of the 1.3 layout, among
+       them the register-file rows, the accumulators and the address-unit and
+       loop registers. A gate added in the RTL above such a group puts a
+       second gate stage in front of the latest sinks, the register-file
+       words, and adds about 0.3 ns. The core_clk insertion delay and skew of
+       run ``release_1_3`` (2.326 and 0.542 ns) become about 2.63 and 0.84 ns
+       against the specification's 2.7 and 0.6 ns, and the paths from
+       ``read_select`` to the program banks' ``A_MEN`` fall from +0.353 ns to
+       about +0.05 ns.
+     - serious
+     - The power breakdown lists every gate with the share of cycles in which
+       it is open. New gating covers only flops that are clocked while their
+       data holds and have no leaf gate, and no sink gets a second gate level.
+     - the gate table of the power breakdown record and the own clock-tree
+       check (``make own-clock-tree``)
+   * - DR-18
+     - No check shows that every port keeps its value in every cycle. A new
+       enable that misses a wake term opens a cycle late after a ``WAIT`` that
+       slept, and every later issue slips by one cycle. The bench still
+       passes, because the FIR never sleeps, the filterbank's outputs are
+       compared as words and final state, and gate-level simulation and
+       equivalence compare each netlist only with its own RTL.
+     - serious
+     - An own check runs the RTL of 1.3 and of 1.4 in lockstep under the test
+       programs, with stream gaps, host traffic, halts, steps, sleeps, resets
+       in mid-traffic and random port activity, and fails at the first output
+       that differs in any cycle.
+     - ``make lockstep``, and ``make lockstep-bad`` on a copy of the RTL with
+       one enable a cycle late
+   * - DR-19
+     - The plan counted the X banks' extra accesses as waste, but they are
+       data that the FIR needs. ``INX`` moves the delay-line pointer by one
+       halfword per output, so half of the outputs load their X pairs at odd
+       halfwords and read both banks. That gives 400 accesses in a block of
+       301 cycles, 1.35 a cycle against 1.34 measured. Dropping them was worth
+       1.44 mW in the plan and about 0.13 mW in fact. Each Y bank takes
+       2.34 mW against 1.85 mW of reads and clock edges (run ``so13power``),
+       because toggles on ``A_DIN``, ``A_BM`` and ``A_ADDR`` cost energy while
+       ``A_MEN`` is low, and the FIR never writes Y.
+     - serious
+     - The accesses stay. ``A_DIN`` and ``A_BM`` are held at 0 unless a store
+       is decoded. The plan also held ``A_ADDR`` while a bank is not enabled,
+       and release 1.4 does not. The address pins toggle about once a cycle
+       against 27 times for the mask pins, and a hold would put the late bank
+       enable on the address path.
+     - the bank table of the power breakdown record and sign-off's power
+       check of the 1.4 layout
+   * - DR-20
+     - The goal was measured over the FIR alone, while the claim is for the
+       sustained workload. ``power_mw`` covers 1,156 cycles of the FIR with
+       back-to-back host reads. The filterbank uses single MACs and 16-bit
+       loads with lane 1 idle, so a saving in the FIR need not carry over to
+       it.
+     - serious
+     - The filterbank window's power from the own script, on the same layout
+       and corner, is at most 90% of that of 1.3, and the documents name the
+       window of ``power_mw``.
+     - the filterbank window of ``make own-idle-power`` on 1.3 and 1.4
+   * - DR-21
+     - The baseline table did not add up. The bank figures included their
+       read-data buffers (15.10 against 15.02 mW), the groups summed to
+       35.49 mW against 35.54 mW, and the own check's standard-cell total of
+       20.37 mW differed from sign-off's 20.52 mW.
+     - minor
+     - Every baseline figure comes from one instance table and one window. The
+       groups add up to ``power_mw`` exactly (35.5312 mW in run ``so13power``),
+       and the idle ratio names the total that it divides by.
+     - the power breakdown script, which fails when the groups miss the total
+       by more than 0.001 mW (``make power-breakdown-bad``)
