@@ -372,6 +372,45 @@ which advances when the last instruction of a body issues. At every redirect
 the fetch-side stack is reloaded from the issue-side one, so no iteration is
 counted twice.
 
+Enables and data holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps the function of release 1.3 cycle for cycle at every port.
+Inside the core it adds enables and data holds, so that flops and macro pins
+stay still in cycles in which nothing uses their value. A testbench that
+probes the macro pins or the registers in the table sees the difference.
+
+=================================  ============================================  ================
+Flops or pins                      Follow their logic only while                 Otherwise
+=================================  ============================================  ================
+``A_DIN`` and ``A_BM`` of the X    the instruction register holds a store, or a  0
+and Y banks                        host access to that memory has its slot
+read registers of one X or Y       E1 holds a read that enabled that bank        keep their value
+bank (32 flops)                    (``bank_read_e1``), or a host read captures
+``SETA`` operand of one address    the instruction register holds a ``SETA``     0
+unit (``x_set_value``,             for that unit
+``y_set_value``)
+data input of a register-file row  a write port writes that row at the edge      0
+prefetch buffer position ``p``     ``p`` is below the halfwords held, which are  keeps its value
+                                   the buffer count plus the halfwords of the
+                                   fetch words in hand
+=================================  ============================================  ================
+
+The store and ``SETA`` conditions are decoded from the instruction register
+alone, whether or not it is valid and whether or not the instruction issues.
+A store move of a dual MAC opens the pins of its own memory. Any other store
+(``ST16``, ``ST32`` and ``INX``) opens the data and mask pins of both X and Y,
+while only the addressed bank is enabled and written. The address pins
+(``A_ADDR``) still follow the pointer in every cycle, and a host access drives
+every pin as before.
+
+A register-file row that both write ports select takes the data of port 1
+(the Y load). E2 never selects a half of a bank that its load did not enable,
+so one bank's read registers can hold an older word while the other bank's
+registers load. A host read captures both banks. A buffer halfword at or past
+the count is never read before its position is loaded again, so the aligner
+issues the same instructions as before.
+
 Latencies and interlocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -578,6 +617,14 @@ cycle ahead. The core falls asleep when a ``WAIT`` below its level holds D,
 E1 and E2 are empty and fetch has stopped with a full buffer. It wakes in the
 cycle after the input FIFO reaches the level or a halt is requested, so a
 ``WAIT`` that slept issues one cycle later than one that did not.
+
+Below the two gates, synthesis puts a leaf gate in front of every group of
+four or more flops with one enable, for example each register-file row. From
+release 1.4 the read registers of each X and Y bank and each of the eight
+prefetch buffer positions have an enable of their own (see *Enables and data
+holds*), and so a leaf gate of their own. The fetch words of the two program
+banks still share one enable, and the clock stage copies that gate, so that
+each bank's clock pin and its registers hang on one sub-tree.
 
 ``bus_clk`` has a root gate in front of the AXI slave, opened by any AXI
 valid, an open transaction or a busy handshake, and an always-on branch for
