@@ -383,8 +383,9 @@ probes the macro pins or the registers in the table sees the difference.
 =================================  ============================================  ================
 Flops or pins                      Follow their logic only while                 Otherwise
 =================================  ============================================  ================
-``A_DIN`` and ``A_BM`` of the X    the instruction register holds a store, or a  0
-and Y banks                        host access to that memory has its slot
+``A_DIN`` and ``A_BM`` of the X    the instruction register holds a store to     0
+and Y banks                        that memory, or a host access to that memory
+                                   has its slot
 read registers of one X or Y       E1 holds a read that enabled that bank        keep their value
 bank (32 flops)                    (``bank_read_e1``), or a host read captures
 ``SETA`` operand of one address    the instruction register holds a ``SETA``     0
@@ -398,9 +399,8 @@ prefetch buffer position ``p``     ``p`` is below the halfwords held, which are 
 
 The store and ``SETA`` conditions are decoded from the instruction register
 alone, whether or not it is valid and whether or not the instruction issues.
-A store move of a dual MAC opens the pins of its own memory. Any other store
-(``ST16``, ``ST32`` and ``INX``) opens the data and mask pins of both X and Y,
-while only the addressed bank is enabled and written. The address pins
+A store opens the data and mask pins of the memory that it addresses, and
+only the addressed bank is enabled and written. The address pins
 (``A_ADDR``) still follow the pointer in every cycle, and a host access drives
 every pin as before.
 

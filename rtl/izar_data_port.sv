@@ -44,7 +44,7 @@ module izar_data_port (
   assign low_data  = store_data[15:0];
   assign high_data = store_data[31:16];
 
-  // Data and mask pins are held at 0 unless the decoded instruction is a store, since each
+  // Data and mask pins are held at 0 unless a store to this memory is decoded, since each
   // toggle costs macro power even while the bank is disabled. The address pins still follow
   // the pointer.
   //
