@@ -28,11 +28,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path grt_congestion_repair_design.rpt]
 
-# The detailed router's pin access knows only the cells that existed at its first call. A
-# later parasitic update on a net of a repair buffer then stopped hold repair (DRT-9419).
-pin_access
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_path grt_congestion_repair_setup.rpt]
+
+# The detailed router's pin access loses a buffer that setup repair has resized, and a later
+# parasitic update on its net stopped hold repair (DRT-9419). Pin access is therefore taken
+# again between the two repairs.
+pin_access
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
