@@ -21,7 +21,7 @@ OWN_SECONDS = 1800
 export TYPICAL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
 
 # views-sdc compares with the sign-off report, so it runs after sign-off.
-OWN_CHECKS = floorplan clock-tree gated-flops idle-power reset-x scan-shift views-sdc
+OWN_CHECKS = floorplan clock-tree gated-flops idle-power reset-x scan-shift views-sdc lockstep
 
 # One check with its report; a failure or time-out shows the report and stops.
 define own_check
