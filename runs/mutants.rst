@@ -72,12 +72,16 @@ mutant in the new logic was drawn on those seeds. Ten faults written by hand
 into the new logic (a set without the FIFO count, a clear that wins, a clear by
 other registers or bits, the flag reset to 1, a read one cycle early or late,
 the set from ``sample_in_valid`` alone, a clear one cycle late) were each
-caught by the ``overrun`` run. They were run outside the repository and are
-not committed, so that claim cannot be repeated. Release 1.3 drew mutants on
+caught by the ``overrun`` run. They were run outside the repository, so for
+a time that claim could not be repeated, and release 1.3 drew mutants on
 further seeds instead: on the patched RTL, seeds 1 to 24 put mutants into the
 overrun flag's logic (``overrun_set`` stuck at 0 on seed 20, and
 ``!overrun_clear`` stuck at 1 on the default draw), and the ``overrun`` run
-caught both (record of the mutant runs of release 1.3).
+caught both (record of the mutant runs of release 1.3). The ten faults are
+now written again on the folded RTL as sign-off faults, and sign-off's
+``faults`` check catches each of them on every full run (same record, *Faults
+in sign-off*, which also shows which draws and faults cover each part of the
+flag).
 
 The ``overrun`` run was later extended with two directed parts (commit
 8f1c195). In the first, the core sleeps in ``WAIT #63``, which the

@@ -137,8 +137,9 @@ Faults written by hand
 
 No draw reached the clear, the read path, the arming flop or the overrun rise
 term, so faults there were written by hand into copies of the 1.3 RTL, and the
-``underrun`` and ``overrun`` runs of a4525de were run on each. The copies are
-not committed. Release 1.2's RTL was run the same way.
+``underrun`` and ``overrun`` runs of a4525de were run on each. Those copies
+were not kept, and the faults now stand as sign-off faults (see *Faults in
+sign-off*). Release 1.2's RTL was run the same way.
 
 =====================================================  ===============  ===============  ===============================
 Fault                                                  ``underrun``     ``overrun``      Part of the run that sees it
@@ -163,6 +164,96 @@ error bit without the overrun rise                     pass             fail, 4,
 The counts are the runs' error totals. Most errors repeat at every edge, since
 the script and the pin monitor each report ``irq[1]``. The unchanged 1.3 RTL
 passes both runs.
+
+Faults in sign-off
+------------------
+
+With both flags folded into ``rtl/``, the hand-written faults of releases 1.1
+and 1.3 are patches under ``tests/faults/``, each named by a ``[[fault]]`` entry
+of ``signoff/izar_dsp.toml`` that expects the bench to fail. Sign-off's
+``faults`` check plants each one in a copy of the project, so every full run
+repeats them. The first lines of each patch say what it breaks.
+
+The ten of release 1.1 follow its list in the record of surviving mutants,
+where "a clear by other registers or bits" became three faults: bit 3 written
+to any register, any ``CTRL`` write, and a ``STATUS`` read that clears the
+flag. The
+eight of release 1.3 are those of the table above in the clear, the read path,
+the arm and the overrun rise. The error-bit faults of the underrun rise are
+left out, since the draws of seeds 4, 18 and 24 reach that term.
+
+``signoff run signoff/izar_dsp.toml --only faults`` on 83e7773 with these
+entries (run ``faults``) caught all 18 in 242 s::
+
+    PASS  faults       18 of 18 items passed, 242 s
+
+Each patch was also applied to a copy of 89df40f and the whole bench run on it
+(runs ``fault_bench``). Every fault fails at least one run, and the unchanged
+RTL passes all twelve:
+
+==============================  ======================================  ==========================================
+Fault                           Deliberate change                       Runs that fail (errors)
+==============================  ======================================  ==========================================
+overrun_set_without_count       set without the FIFO count              ``overrun`` 8, ``reset_core`` 27,
+                                                                        ``reset_both`` 28
+overrun_set_from_valid          set from ``sample_in_valid`` alone      ``overrun`` 118 and seven others
+overrun_clear_wins              clear wins over a set                   ``overrun`` 334
+overrun_clear_late              clear one edge late                     ``overrun`` 12
+overrun_clear_any_register      bit 3 of any register write clears      ``overrun`` 2
+overrun_clear_any_bit           any ``CTRL`` write clears               ``overrun`` 4, ``underrun`` 3
+overrun_clear_on_read           a ``STATUS`` read clears                ``overrun`` 68 and three others
+overrun_reset_to_one            flag resets to 1                        all twelve
+overrun_read_early              bit 3 reads the flag of one edge        ``overrun`` 8
+                                earlier
+overrun_read_late               bit 3 reads the flag's next state       ``overrun`` 8
+underrun_clear_wins             clear wins over a set                   ``underrun`` 434
+underrun_clear_by_bit3          cleared by ``CTRL`` bit 3               ``underrun`` 3,348
+underrun_clear_any_register     bit 4 of any register write clears      ``underrun`` 2
+underrun_read_early             bit 4 reads the flag of one edge        ``underrun`` 6
+                                earlier
+underrun_set_without_arm        set without the arm                     all twelve (``underrun`` 654)
+underrun_armed_from_reset       arm flop resets to 1                    all twelve (``underrun`` 654)
+underrun_armed_late             arms one edge after the first word      ``underrun`` 437 and eight others
+                                leaves
+error_without_overrun_rise      overrun rise left off ``IRQ_STATUS``    ``overrun`` 4,969, ``workload`` 1,082,
+                                bit 1                                   ``streams`` 437
+==============================  ======================================  ==========================================
+
+The counts of the 1.3 faults equal those of the scratch copies of a4525de, so
+the folded RTL and the patched one fail alike. No fault survived, so nothing
+stands in ``signoff/pending`` for them. The two faults of the arm give the
+same counts, since a flag that is armed from reset and one that needs no arm
+behave alike at the pins.
+
+Coverage of the flags
+---------------------
+
+Every part of the two flags' logic but one is now reached by a drawn mutant
+or by a sign-off fault, and the bench catches each of them. Seeds are the
+mutant draws of a4525de above, and faults are those of run ``faults``:
+
+=========================  ====================================  ====================================
+Part                       ``OVERRUN`` (``STATUS`` bit 3)        ``UNDERRUN`` (``STATUS`` bit 4)
+=========================  ====================================  ====================================
+set                        seed 20; overrun_set_without_count,   seeds 2, 5, 8, 9 and 18
+                           overrun_set_from_valid
+clear                      default draw; overrun_clear_wins,     underrun_clear_wins,
+                           overrun_clear_late and the three      underrun_clear_by_bit3,
+                           clears by other accesses              underrun_clear_any_register
+reset value                overrun_reset_to_one                  none
+read path                  overrun_read_early,                   underrun_read_early
+                           overrun_read_late
+arm flop                   (no arm)                              seed 6; underrun_set_without_arm,
+                                                                 underrun_armed_from_reset,
+                                                                 underrun_armed_late
+rise into ``IRQ_STATUS``   error_without_overrun_rise; seed 4    seeds 18 and 24; seed 4
+bit 1
+=========================  ====================================  ====================================
+
+Seed 4 inverts the whole set term of the error bit, so it covers both rises
+at once. The underrun flag's own reset value is the one part that neither a
+draw nor a fault reaches, although every run checks ``UNDERRUN`` at each
+``STATUS`` read from the first reset on.
 
 Survivors elsewhere
 -------------------

@@ -633,3 +633,77 @@ built = "build/izar_dsp/views/izar_dsp_slow.lib"
 [[rebuilt]]
 committed = "views/izar_dsp_fast.lib"
 built = "build/izar_dsp/views/izar_dsp_fast.lib"
+
+# Input overrun flag (release 1.1)
+[[fault]]
+patch = "tests/faults/overrun_set_without_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_set_from_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_clear_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_clear_any_register.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_clear_any_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_clear_on_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_reset_to_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_read_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_read_late.patch"
+fails = "bench"
+
+# Output underrun flag and the error interrupt (release 1.3)
+[[fault]]
+patch = "tests/faults/underrun_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/underrun_clear_by_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/underrun_clear_any_register.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/underrun_read_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/underrun_set_without_arm.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/underrun_armed_from_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/underrun_armed_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_without_overrun_rise.patch"
+fails = "bench"
