@@ -635,9 +635,10 @@ for both edges, and ``core_rst_n`` passes a second one on ``bus_clk``. The bus
 side therefore learns of a core reset first. From then on it raises no AXI
 ready, and a transfer that it has accepted but not yet answered gets SLVERR
 (read data 0). Such a write may or may not have reached its register or
-memory word. The core's internal reset follows six ``core_clk`` edges later,
-once the pin has stayed low throughout, and clears the pipeline, both FIFOs
-and the core side of the handshake. Memory contents are kept.
+memory word. The core's own reset asserts at ``core_clk`` edge 8 once the pin
+has been sampled low at edges 1 to 7, whether or not it is still low at edge
+8, and clears the pipeline, both FIFOs and the core side of the handshake.
+Memory contents are kept.
 
 A ``bus_rst_n`` alone sets every AXI output low and returns the slave to idle.
 The core side then withdraws its half of the handshake at a ``core_clk`` edge.
@@ -666,12 +667,75 @@ reset. For example, after ``bus_rst_n`` or ``core_rst_n`` rises, a transfer
 that is already waiting is seen at ``bus_clk`` edge 3, its ready is high in the
 following cycle and it is accepted at edge 4. Likewise ``sample_in_ready``
 rises at ``core_clk`` edge 3 after ``core_rst_n`` rises, and the first word is
-taken at edge 4. Both resets must be held for at least 16 ``core_clk`` cycles.
-With ``test_mode`` at 1 every internal reset follows its pin directly.
+taken at edge 4. With ``test_mode`` at 1 every internal reset follows its pin
+directly.
 
 In the ``shift`` mode, ``test_mode`` and ``scan_en`` are 1, both clock pins
 carry the tester's 25 MHz clock, the clock gates are transparent and
 ``test_mode`` bypasses the reset synchronizers.
+
+Reset length
+~~~~~~~~~~~~
+
+Both resets must be held low for at least 16 ``core_clk`` cycles, and the SoC
+must never give a shorter pulse. That is more than twice the seven edges that
+the core reset needs. A ``core_rst_n`` pulse of 16 cycles or more keeps the
+core in reset from edge 8 after the fall to edge 2 after the rise, and the AXI
+port closed from ``bus_clk`` edge 2 after the fall to ``bus_clk`` edge 2 after
+the rise, which covers the whole core reset.
+
+What a shorter ``core_rst_n`` pulse does depends only on the number N of
+``core_clk`` edges at which the pin is sampled low:
+
+==========  ============================================  =============================================
+N           Core                                          AXI port
+==========  ============================================  =============================================
+0           not affected                                  open
+1 to 6      not affected, a running program goes on       closed for up to three ``bus_clk`` cycles if
+                                                          ``bus_clk`` samples the pin low, and a
+                                                          transfer in progress gets SLVERR
+7 or more   in reset from edge 8 to edge N + 1, that is   closed from ``bus_clk`` edge 2 after the fall
+            N - 6 cycles, and left in the full reset      to ``bus_clk`` edge 2 after the rise
+            state
+==========  ============================================  =============================================
+
+A pulse of T ns is sampled at T / 8.474 edges, rounded up or down by its
+phase. So a pulse shorter than 6 cycles (50.8 ns) never resets the core, one
+longer than 7 cycles (59.3 ns) always does, and one in between may or may not.
+In silicon an edge close to a pin transition may sample either level, which
+can move N by one. Even the shortest core reset, one cycle long at N = 7,
+leaves the same state as a 16-cycle one, since the core's flops reset
+asynchronously and the registers without a reset hold data that is written
+before it is read.
+
+The bus side's synchronizer has no such filter, so a pulse too short to reset
+the core still closes the AXI port whenever ``bus_clk`` samples it low. A
+transfer that the slave has accepted and not yet answered then gets SLVERR
+(read data 0), although the core serves it to the end, so a write answered
+this way has taken effect. The core goes on undisturbed, and the port opens
+again at ``bus_clk`` edge 2 after the rise. Software that gets SLVERR while
+the core was not reset must therefore not take it as a lost write.
+
+These findings come from run ``reset_pulses``, a simulation of the RTL of
+commit 0b37c5c in a copy of the testbench that is not part of the repository.
+The reset synchronizers, the AXI slave, the host bridge and the host port have
+not changed since. The core ran the FIR with both streams and a stream of AXI
+reads and writes, and 4,212 ``core_rst_n`` pulses were applied, from 1 ns to
+17.3 cycles long, at three phases within a ``core_clk`` cycle, at both
+``bus_clk`` phases and at thirteen points of the AXI traffic. Every pulse
+acted as the table says:
+
+- 156 pulses fell between two edges (N = 0) and changed nothing.
+- 1,482 pulses had N from 1 to 6. The running FIR finished with the model's
+  results, its output words and memories included. 726 of them ended a
+  transfer with SLVERR, and all 408 writes among those had taken effect.
+- 2,574 pulses had N from 7 to 18. Each one reset the core for N - 6 cycles,
+  after which ``STATUS``, ``PC`` and ``IRQ_STATUS`` held their reset values and
+  the FIR ran again to the model's results. Of the 792 writes answered with
+  SLVERR, 297 had taken effect.
+
+No AXI ready was high at a ``bus_clk`` edge while the core was in reset, and
+no transfer was accepted then.
 
 Constraints
 -----------
