@@ -419,7 +419,7 @@ foreach memory {p x y} {
   }
 }
 
-# The macro's own branch gets a chain of sg13g2_buf_4 as long as the gate's branch, less
+# The macro's own branch gets a chain of pad cells as long as the gate's branch, less
 # CTS_MACRO_LEAD, which is how early the macro clock is meant to be. The chain is counted
 # in pad stages, since a level of the gate's branch takes longer than one of these.
 estimate_parasitics -placement
@@ -428,7 +428,7 @@ dict for {macro bank_gate} $banks {
   set head [$macro findITerm A_CLK]
   lassign [centre [$head getBBox]] x y
   for {set index 0} {$index < $stages} {incr index} {
-    set head [[add_buffer sg13g2_buf_4 core_clk_buffer [list $head] $x $y] findITerm A]
+    set head [[add_buffer $::env(CTS_PAD_CELL) core_clk_buffer [list $head] $x $y] findITerm A]
   }
   lassign [centre [$bank_gate getBBox]] gx gy
   set node [add_buffer sg13g2_buf_8 core_clk_buffer [list $head [$bank_gate findITerm CLK]] \
@@ -522,7 +522,7 @@ set bus_trunk [build_trunk bus_clk]
 
 # Balance
 # Subtrees whose latest register arrives more than CTS_BALANCE_TOLERANCE ahead of the
-# domain's target get buffers in front of them, the largest early subtree first. The target
+# domain's target get pad cells in front of them, the largest early subtree first. The target
 # is the CTS_BALANCE_QUANTILE of the domain's register arrivals at the slow corner in the
 # first pass, and it stays fixed after that. A macro clock pin counts as a register that
 # arrives CTS_MACRO_LEAD later than it does, so it is balanced to stay that much early. A
@@ -617,7 +617,7 @@ proc balance_domain {port_name refresh passes} {
       }
       set early [expr {$target - $latest($inst)}]
       set cell [[$inst getMaster] getName]
-      set stronger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+      set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
       set stages [expr {int(round($early / $::env(CTS_PAD_DELAY)))}]
       if {-$early > $::env(CTS_BALANCE_TOLERANCE) && [leaf_node $inst] && [dict exists $stronger $cell]} {
         $inst swapMaster [master [dict get $stronger $cell]]
@@ -626,7 +626,7 @@ proc balance_domain {port_name refresh passes} {
         set pin [$inst findITerm [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
         lassign [centre [$inst getBBox]] x y
         for {set index 0} {$index < $stages} {incr index} {
-          set pin [[add_buffer sg13g2_buf_4 ${port_name}_buffer [list $pin] $x $y] findITerm A]
+          set pin [[add_buffer $::env(CTS_PAD_CELL) ${port_name}_buffer [list $pin] $x $y] findITerm A]
         }
         incr padded $stages
         foreach below [tree_below $inst] {

@@ -112,7 +112,10 @@ export CTS_GATE_DELAY = 0.30
 export CTS_GROUP_CAP = 200
 export CTS_GATE_CAP = 30
 export CTS_WIRE_CAP = 0.145
-export CTS_BUFFERS = sg13g2_buf_4 30 sg13g2_buf_8 80 sg13g2_buf_16 1000
+# A buffer's internal power follows its size and hardly its load. These limits keep the
+# output slew of each size under about 0.08 ns at the typical corner, and keep the node
+# levels fast enough that insertion does not grow (record of the clock-tree power runs).
+export CTS_BUFFERS = sg13g2_buf_4 50 sg13g2_buf_8 120 sg13g2_buf_16 1000
 export CTS_TRUNK_SPACING = 450
 export CTS_HANDSHAKE_MARGIN = 0.10
 export CTS_MACRO_LEAD = 0.15
@@ -120,10 +123,12 @@ export CTS_BALANCE_PASSES = 5
 export CTS_ROUTED_PASSES = 2
 export CTS_BALANCE_QUANTILE = 0.95
 export CTS_BALANCE_TOLERANCE = 0.06
-# A balance pad (sg13g2_buf_4) and a bus pin stage (sg13g2_buf_8) as measured at the slow
-# corner with the late derate. Hold is repaired with 0.10 ns in hand, since 0.05 ns left
-# only +0.003 ns at sign-off.
-export CTS_PAD_DELAY = 0.125
+# A balance pad and a bus pin stage (sg13g2_buf_8) as measured at the slow corner with the
+# late derate. Pads run at the full clock rate, so they are sg13g2_buf_2, which draws half
+# the internal power of sg13g2_buf_4 for a little less delay. Hold is repaired with
+# 0.10 ns in hand, since 0.05 ns left only +0.003 ns at sign-off.
+export CTS_PAD_CELL = sg13g2_buf_2
+export CTS_PAD_DELAY = 0.105
 export CTS_TRUNK_STAGE_DELAY = 0.10
 export HOLD_MARGIN = 0.10
 export PORT_BUFFER = sg13g2_buf_4
@@ -132,7 +137,7 @@ export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 CTS_SETTINGS = CTS_FANOUT CTS_STAGE_DELAY CTS_GATE_DELAY CTS_GROUP_CAP CTS_GATE_CAP CTS_WIRE_CAP \
   CTS_BUFFERS CTS_TRUNK_SPACING CTS_HANDSHAKE_MARGIN CTS_MACRO_LEAD \
-  CTS_BALANCE_PASSES CTS_ROUTED_PASSES CTS_BALANCE_QUANTILE CTS_BALANCE_TOLERANCE CTS_PAD_DELAY \
+  CTS_BALANCE_PASSES CTS_ROUTED_PASSES CTS_BALANCE_QUANTILE CTS_BALANCE_TOLERANCE CTS_PAD_CELL CTS_PAD_DELAY \
   CTS_TRUNK_STAGE_DELAY HOLD_MARGIN PORT_BUFFER SLEW_MARGIN CAP_MARGIN MACRO_HALO OCV_DERATE SETUP_MARGIN \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENT
 
