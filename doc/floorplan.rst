@@ -238,9 +238,11 @@ Tree            Structure
                 registers, then the pipeline gate, the memory gate and the
                 always-on branch (FIFO entry gates, reset synchronizers, host
                 bridge, control)
-memory branch   one gate copy per bank for its 32 read registers and a node
-                buffer that drives that gate and a chain of ``sg13g2_buf_4``
-                to the bank's clock pin, so the bank clock is 0.15 ns early
+memory branch   one gate per bank for its 32 read registers (synthesis's
+                own gates for X and Y from release 1.4, a copy of the shared
+                gate for the program banks) and a node buffer that drives that
+                gate and a chain of balance pads (``CTS_PAD_CELL``) to the
+                bank's clock pin, so the bank clock is 0.15 ns early
                 (``CTS_MACRO_LEAD``) and never late
 ``bus_clk``     a chain of ``sg13g2_buf_8`` stages at the pin, a trunk to the
                 root beside the AXI slave in the P1 to Y1 gap, then the bus
@@ -256,9 +258,14 @@ Balancing
 
 A domain's target is the 95th percentile of its register arrivals at the slow
 corner, measured once on the first pass. Every subtree whose latest register
-arrives more than 0.06 ns ahead of it gets ``sg13g2_buf_4`` stages in front,
-one for each 0.125 ns of lead (the delay of such a stage at the slow corner),
-and a last buffer whose registers arrive late is made one size stronger. The
+arrives more than 0.06 ns ahead of it gets balance pads in front, one for each
+0.105 ns of lead (the delay of an ``sg13g2_buf_2`` pad at the slow corner), and
+a last buffer whose registers arrive late is made one size stronger. Release
+1.3 and earlier used ``sg13g2_buf_4`` pads of 0.125 ns. The pads run at the
+full clock rate, and an ``sg13g2_buf_2`` draws about half the internal power
+of an ``sg13g2_buf_4``. For the same reason a tree buffer is the smallest size
+for its load, with ``sg13g2_buf_4`` up to 50 fF and ``sg13g2_buf_8`` up to
+120 fF from release 1.4 (30 and 80 fF before). The
 target stays fixed, so a stage that lands slightly late does not raise it for
 the next pass. Each pass measures the legalized placement. The first five
 passes use the placement estimate, and the last two a global route, which sees

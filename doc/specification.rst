@@ -785,7 +785,11 @@ f5c26e0), which then synthesizes to 27,240 logic cells at the same outline.
 
 Release 1.3 adds the output underrun flag and the error interrupt from both
 stream flags (``STATUS.UNDERRUN``, ``CTRL.CLEAR_UNDERRUN`` and ``IRQ_STATUS``
-bit 1). The RTL of this repository stays at release 1.2. Release 1.3 is built
-from a patch applied to a copy of it and laid out as a metal-only ECO on the
-spare cells of release 1.2. No port, other register, reset length or cycle
-timing changes.
+bit 1). It was laid out as a metal-only ECO on the spare cells of release 1.2,
+and from release 1.4 it is part of the RTL (commit eb6e72a). No port, other
+register, reset length or cycle timing changes.
+
+Release 1.4 keeps the function of 1.3 cycle for cycle and adds the enables and
+data holds of the section *Enables and data holds*, for power. They are
+checked against the 1.3 RTL at every output port in every cycle by ``make
+lockstep``.
