@@ -9,7 +9,10 @@ FILES_route = $(BUILD_DIR)/5_1_grt.odb flow/route.tcl $(SDC_FUNC) $(BACKEND_COMM
 FILES_extract = $(BUILD_DIR)/5_route.odb flow/extract.tcl $(SDC_FUNC) $(BACKEND_COMMON)
 FILES_eco = $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route_slow.spef $(BUILD_DIR)/5_route_fast.spef \
   flow/eco.tcl $(SDC_FUNC) $(BACKEND_COMMON)
-FILES_final = $(BUILD_DIR)/5_3_eco.odb flow/final.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON)
+FILES_extract_eco = $(BUILD_DIR)/5_3_eco.odb flow/extract.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+FILES_eco_second = $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/5_3_eco_slow.spef $(BUILD_DIR)/5_3_eco_fast.spef \
+  flow/eco.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+FILES_final = $(BUILD_DIR)/5_4_eco.odb flow/final.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON)
 FILES_gds = $(BUILD_DIR)/6_final.def flow/stream_gds.py
 FILES_views = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef \
   $(FINAL_SDC) flow/views.tcl $(BACKEND_COMMON)
@@ -18,6 +21,8 @@ SETTINGS_grt = $(ROUTE_SETTINGS) $(COMMON_SETTINGS) DONT_USE
 SETTINGS_route = $(ROUTE_SETTINGS) $(COMMON_SETTINGS)
 SETTINGS_extract = $(FINAL_SETTINGS) $(COMMON_SETTINGS)
 SETTINGS_eco = $(FINAL_SETTINGS) $(COMMON_SETTINGS) DONT_USE
+SETTINGS_extract_eco = $(FINAL_SETTINGS) $(COMMON_SETTINGS)
+SETTINGS_eco_second = $(FINAL_SETTINGS) $(COMMON_SETTINGS) DONT_USE
 SETTINGS_final = $(FINAL_SETTINGS) $(COMMON_SETTINGS)
 SETTINGS_gds = KLAYOUT_TECH KLAYOUT_MAP TECH_LEF SC_LEF SRAM_LEF SC_GDS SRAM_GDS GDS_ALLOW_EMPTY
 SETTINGS_views = $(COMMON_SETTINGS)
@@ -27,7 +32,9 @@ $(STAMPS)/grt.sha: $(BUILD_DIR)/4_cts.odb
 $(STAMPS)/route.sha: $(BUILD_DIR)/5_1_grt.odb
 $(STAMPS)/extract.sha: $(BUILD_DIR)/5_route.odb
 $(STAMPS)/eco.sha: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route_slow.spef
-$(STAMPS)/final.sha: $(BUILD_DIR)/5_3_eco.odb
+$(STAMPS)/extract_eco.sha: $(BUILD_DIR)/5_3_eco.odb
+$(STAMPS)/eco_second.sha: $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/5_3_eco_slow.spef
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_4_eco.odb
 $(STAMPS)/gds.sha: $(BUILD_DIR)/6_final.odb
 $(STAMPS)/views.sha: $(BUILD_DIR)/6_final.odb $(FINAL_SDC)
 
@@ -48,10 +55,20 @@ $(BUILD_DIR)/5_route_fast.spef: $(BUILD_DIR)/5_route_slow.spef ;
 # for them with ECO_PARASITICS=build/signoff/izar_dsp/parasitics, named by corner.
 ECO_PARASITICS ?= $(BUILD_DIR)
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
-	$(call run,5_3_eco,env ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco,env ECO_INPUT=5_route ECO_OUTPUT=5_3_eco ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl)
+
+# A second round on the parasitics of the first. Buffers that the first round inserts are
+# sized on wire-load estimates, since their nets have no parasitics yet, and one of them
+# left a net 0.12 ns over the slew limit once it was routed.
+$(BUILD_DIR)/5_3_eco_slow.spef: $(STAMPS)/extract_eco.sha
+	$(call run,5_3_extract,env EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl)
+$(BUILD_DIR)/5_3_eco_fast.spef: $(BUILD_DIR)/5_3_eco_slow.spef ;
+
+$(BUILD_DIR)/5_4_eco.odb: $(STAMPS)/eco_second.sha
+	$(call run,5_4_eco,env ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_PARASITICS=$(BUILD_DIR) $(OPENROAD) flow/eco.tcl)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
-	$(call run,6_final,$(OPENROAD) flow/final.tcl)
+	$(call run,6_final,env FINAL_INPUT=5_4_eco $(OPENROAD) flow/final.tcl)
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final_slow.spef \
   $(BUILD_DIR)/6_final_fast.spef: $(BUILD_DIR)/6_final.odb ;
 
@@ -98,7 +115,7 @@ include flow/views_sdc.mk
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
-eco: $(BUILD_DIR)/5_3_eco.odb
+eco: $(BUILD_DIR)/5_4_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 views: $(VIEWS)

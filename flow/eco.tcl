@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_stage $::env(ECO_INPUT).odb
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -12,7 +12,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # They are read from files rather than extracted here, since extraction drops the router's
 # patches from the database that this stage writes.
 foreach scene {slow fast} {
-  read_spef -corner $scene [file join $::env(ECO_PARASITICS) 5_route_$scene.spef]
+  read_spef -corner $scene [file join $::env(ECO_PARASITICS) $::env(ECO_INPUT)_$scene.spef]
 }
 report_corner_slack [report_path eco_slack_before.txt]
 
@@ -25,7 +25,7 @@ puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew, load or fano
   $setup $hold $electrical]
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "nothing to repair"
-  save_stage 5_3_eco.odb
+  save_stage $::env(ECO_OUTPUT).odb
   exit
 }
 
@@ -86,4 +86,4 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connections
-save_stage 5_3_eco.odb
+save_stage $::env(ECO_OUTPUT).odb

@@ -137,7 +137,7 @@ $(ECO_DIR)/5_3_eco.odb: $(ECO_STAMPS)/eco_repair.sha
 	$(call eco_run,5_3_eco_check,$(ECO_ENV) ECO_EDITS=$(ECO_DIR)/eco_edits.json $(OPENROAD) flow/eco_check.tcl)
 
 $(ECO_DIR)/6_final.odb: $(ECO_STAMPS)/eco_final.sha
-	$(call eco_run,6_final,$(ECO_ENV) $(OPENROAD) flow/final.tcl)
+	$(call eco_run,6_final,$(ECO_ENV) FINAL_INPUT=5_3_eco $(OPENROAD) flow/final.tcl)
 $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final_slow.spef \
   $(ECO_DIR)/6_final_fast.spef: $(ECO_DIR)/6_final.odb ;
 

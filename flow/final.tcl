@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_3_eco.odb
+load_stage $::env(FINAL_INPUT).odb
 global_connections
 save_stage 6_final.odb
 write_def [stage_path 6_final.def]
