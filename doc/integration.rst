@@ -8,11 +8,12 @@ TopMetal2 grid. This note gives what the top level must provide and check, and
 what it can rely on. The ports and registers are in the interface document, and
 the timing figures are derived in the timing constraints document.
 
-The figures come from the layout of release 1.2, built by ``make signoff`` on
-a clean checkout of commit ebbe247 (run ``release_1_2`` in the run table), and
-the committed views under ``views/`` are those of that layout. Release 1.3 is a
-metal-only change of that layout, and the section *Release 1.3* at the end
-gives what it changes for the top level.
+The committed views under ``views/`` are those of release 1.4, a new layout of
+release 1.3's function, and the section *Release 1.4* at the end gives what it
+changes for the top level and its figures. Where a section below names release
+1.2, its figures come from the layout of release 1.2, built by ``make signoff``
+on a clean checkout of commit ebbe247 (run ``release_1_2`` in the run table).
+Release 1.3 was a metal-only change of that layout (section *Release 1.3*).
 
 Views
 -----
@@ -424,6 +425,37 @@ block's base layers.
 - The spare map of 1.3 lists 302 free gates and 70 free flops with their ties,
   and the seven gates of 1.2 that the change left dead, in group ``dead``.
   Those have their inputs on tie nets and their outputs open, like the spares.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the function of 1.3 at every port in every cycle and cuts
+its power (release notes, version 1.4). It is a new layout at the same
+outline, pins and pin order, so the top level keeps its floorplan, and its
+views are under ``views/`` (run ``release_1_4``).
+
+- The LEF is byte-identical to 1.3's and 1.2's. The GDS is a new layout: every
+  layer changes, and the top level must take the new GDS, netlist and SPEF
+  with it.
+- The top level must time the block again with the new Liberty views. 251 of
+  the 806 timing tables of the slow view moved by more than 0.1 ns against
+  1.3's, in both directions, and the largest are ``sample_in_data[10]`` setup
+  (1.00 ns at the slow corner, 0.43 ns at the fast one) and the
+  ``s_axi_awaddr[10]`` setup and hold (0.84 ns). Sign-off met every port
+  budget on 1.4.
+- The power grid, its VSS via stacks and the 150 um TopMetal2 feed points are
+  those of 1.2. Sign-off gives a static drop of 1.33 mV on VDD (0.11%) and 0.42 mV on VSS at the workload's power, against 0.57 and 0.39 mV for 1.2 and 1.3.
+- The workload power at the typical corner is 30.40 mW in the FIR window
+  (sign-off, with the host reading X and Y back to back) and 15.75 mW in
+  the filterbank window (own script), against 35.53 and 17.77 mW for 1.3, and
+  the idle window takes 1.650 mW of standard-cell power. These rest on
+  the SRAM's typical-only power model and are estimates.
+- Scan shifts in eight chains as before, chain 0 on ``bus_clk``. The ``core_clk`` chains hold 640 or 641 flops and chain 0 holds 96, and every chain shifts with no wrong bit (own check).
+- The spare grid is 1.2's, 36 groups with 396 gates and flops and their ties,
+  all free, and the spare map ``izar_dsp_spares.csv`` lists them. The spare
+  cells of 1.3's change are free again in this layout.
+- Software sees no change. ``STATUS``, ``CTRL`` and ``IRQ_STATUS`` and every
+  cycle count are 1.3's.
 
 Estimates
 ---------

@@ -1,6 +1,116 @@
 Izar-DSP release notes
 ======================
 
+Version 1.4
+-----------
+
+Version 1.4 is the design at commit c85d224. It is a new layout of version
+1.3's function at the same clock, outline, pins and pin order, with a LEF
+byte-identical to 1.3's, so a top level takes it as a drop-in after timing it
+again from the new Liberty. The workload's power falls by 14.4%:
+
+- The X and Y banks' data and mask pins are held at 0 unless a store to that
+  memory is decoded, and each address unit's ``SETA`` operand is held at 0
+  unless a ``SETA`` for it is decoded.
+- Each X and Y bank's read registers load only after a read of that bank, the
+  register-file rows see a write port's data only while it selects them, and
+  the prefetch positions past the held halfwords keep their value.
+- The clock tree uses ``sg13g2_buf_2`` balance pads and smaller drivers for
+  small loads.
+
+The function is unchanged at every output port in every cycle, which ``make
+lockstep`` checks against the 1.3 RTL. The new enables and holds are in the
+specification (*Enables and data holds*). The underrun flag of 1.3 is part of
+``rtl/``, ``tb/`` and the model, and ``eco/`` holds no patch. ``main`` builds
+version 1.4 only. Version 1.3 (and 1.2 with it) is rebuilt and signed off by
+``make signoff`` on a checkout of 98707d0. The records are
+``runs/power_breakdown.rst``, ``runs/clock_tree_power.rst`` and
+``runs/power_recovery.rst``.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` in a checkout of c85d224 (run ``release_1_4``) gave
+``SIGNOFF PASS`` for ``izar_dsp`` with 32 checks passed, ``lock``, ``goals``,
+``faults`` and ``record`` among them, and every own check passed, ``lockstep``
+among them. ``signoff run --release`` on the same result gave ``SIGNOFF
+PASS`` with 32 checks passed. The run's build folder had been filled by ``make
+views`` at f908fa5 and, from the routed-layout ECO on, at b6b6981. Between
+those commits and c85d224 only documents, records, ``views/`` and the second
+ECO round changed, and ``make`` redid every stage whose inputs changed. A
+build from an empty folder at c85d224 was not made.
+
+=======================================  ===================  ===================
+Figure                                   1.3                  1.4
+=======================================  ===================  ===================
+``power_mw``, FIR window, typical        35.53 mW             30.40 mW
+(estimate)
+filterbank window, total / cells         17.77 / 11.97 mW     15.75 / 10.29 mW
+(own script, estimate)
+idle over workload, cells                8.8%                 9.9%
+setup WNS, slow corner, 5% OCV           +0.353 ns            +0.671 ns
+hold WNS, every corner                   +0.097 ns            +0.100 ns
+slew, capacitance, fanout                no pin over          no pin over
+core_clk insertion / skew, slow          2.326 / 0.542 ns     2.285 / 0.494 ns
+bus_clk insertion / skew, slow           2.175 / 0.071 ns     2.150 / 0.080 ns
+cell area                                622,816 um2          617,569 um2
+static IR drop, VDD / VSS                0.57 / 0.39 mV       1.33 / 0.42 mV
+flops behind clock gates                 98.6%                98.6%
+FIR cycles per output sample             37.62                37.62
+DRC, LVS                                 clean                clean
+=======================================  ===================  ===================
+
+Views
+~~~~~
+
+The LEF is byte-identical to 1.3's. The Liberty views under ``views/`` are
+those of the 1.4 layout and are named under ``[[rebuilt]]``. Against 1.3's
+(``views/release_1_3/``) 251 of 806 timing tables moved by more than 0.1 ns
+at the slow corner, 136 of them up and 115 down, and the largest moves are
+``sample_in_data[10]`` setup by 1.00 ns at the slow corner (0.43 ns at the fast
+corner) and the ``s_axi_awaddr[10]`` constraints by 0.84 ns. Every port budget
+is still met inside the block, but the top level must time the block again.
+
+Findings of the 1.3 review
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The hand-written faults of the stream flags are sign-off ``[[fault]]``
+  entries under ``tests/faults/`` (1.1's ten, and 1.3's on the clear, the read
+  path, the arm flop and the overrun rise, 18 in all), and the locked bench
+  catches each of them. The mutant record says which draws and faults cover
+  each part of the flags' logic.
+- The specification's reset section gives the shortest ``core_rst_n`` pulse
+  that resets the core (sampled low at 7 ``core_clk`` edges) and what a
+  shorter one does, and the AXI port is closed for every pulse that resets the
+  core.
+- The 107 mutant survivors of seeds 1 to 24 and the five seeds under
+  sign-off's 26-of-30 bar need bench changes, and the bench is locked for this
+  release. They stay listed in the mutant records.
+
+Open items
+~~~~~~~~~~
+
+- The prefetch enable and the Y port's access term each carry a control
+  mutant that survives (``'4'(position) < total`` stuck at 1 in
+  ``izar_fetch``, ``y_access`` stuck at 1 in ``memory_issue && y_access``).
+  Both change power only, so neither the locked bench nor ``make lockstep``
+  sees them. They need a check of clock edges or bank enables, which has not
+  been written. The other two survivors are 1.0's kinds.
+- The 107 survivors of seeds 1 to 24 and the five seeds under sign-off's
+  26-of-30 bar wait for the bench to open.
+- ``make lockstep`` starts both copies from all zeros in a two-state
+  simulator, compares outputs only, and drives no scan shift.
+- The core_clk skew is 0.106 ns under its limit, after 0.058 ns in 1.3.
+- The address pins of the X and Y banks still follow the pointer while a bank
+  is disabled (about 0.001 mW a bank in the FIR window).
+- A core reset pulse shorter than the one that resets the core can close the
+  AXI port for up to 3 ``bus_clk`` cycles, and a transfer in flight then gets
+  ``SLVERR`` although it took effect (specification, reset length). The bench
+  does not cover short pulses.
+- Repeatability is tested at 4 threads only, and the hand-off SDC has been
+  loaded in OpenSTA only. The static IR drop on VDD rose from 0.57 to 1.33 mV
+  (0.11%), at a ``bus_clk`` trunk buffer near the south edge, not analysed.
+
 Version 1.3
 -----------
 

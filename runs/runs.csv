@@ -23,3 +23,6 @@ r12_dev,6_final,0.364,0.0,,,0.096,0,0,622816,56.54,release_1_2.rst
 release_1_2,6_final,0.364,0.0,,,0.096,0,0,622816,56.54,release_1_2.rst
 eco_underrun_dev,6_final,0.353,0.0,,,0.097,0,0,622816,56.54,eco_underrun.rst
 release_1_3,6_final,0.353,0.0,,,0.097,0,0,622816,56.54,eco_underrun.rst
+r14_a,6_final,,,,,,0,,,,power_recovery.rst
+r14_d,6_final,0.681,0.0,,,0.098,0,,,,power_recovery.rst
+release_1_4,6_final,0.671,0.0,,,0.100,0,0,617569,56.27,power_recovery.rst

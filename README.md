@@ -9,31 +9,30 @@ two 32-bit valid/ready sample streams. The host loads and debugs it over a
 banks interleaved by word. `core_clk` runs at 118 MHz and `bus_clk` at
 59 MHz from the same source.
 
-![Release 1.3: the changed nets (yellow) between the spare cells in use, on the layout of release 1.2](runs/izar_dsp_1_3.png)
+![Release 1.4: the layout, with the spare-cell groups highlighted](runs/izar_dsp_1_4.png)
 
-**Status: release 1.3 signed off.** `make signoff` on a clean checkout of
-98707d0 gave SIGNOFF PASS for release 1.2 and for release 1.3, every own check
-passed on both layouts, and `signoff run --release` on the 1.3 result gave
-SIGNOFF PASS (run `release_1_3`, `runs/eco_underrun.rst`). Release 1.3 adds the output underrun flag
-(`STATUS.UNDERRUN`, `CTRL.CLEAR_UNDERRUN`) and puts both stream flags on the
-error interrupt, as a metal-only change of release 1.2: 22 spare gates and 2
-spare flops, wired on Metal1 to Metal5 alone, with no cell added, removed,
-moved or resized (`runs/eco_underrun.rst`). Release 1.2 is the layout of the
-RTL in `rtl/`, signed off in run `release_1_2` (`runs/release_1_2.rst`). Open
-items are listed in `doc/release_notes.rst`.
+**Status: release 1.4 signed off.** `make signoff` on a checkout of c85d224 gave SIGNOFF PASS (32 checks passed, `lock`, `goals`, `faults` and `record` among them), every own check passed, `lockstep` among them, and `signoff run --release` gave SIGNOFF PASS (run `release_1_4`, `runs/power_recovery.rst`). Release 1.4 is a new
+layout of release 1.3's function with the same outline, pins and pin order (LEF
+byte-identical to 1.3's) and 14.4% less workload power: `power_mw`
+30.40 mW against 35.53 mW in the FIR window, and 15.75 mW against
+17.77 mW in the filterbank window (`runs/power_recovery.rst`). Its function
+equals 1.3's at every output port in every cycle (`make lockstep`). Open items
+are listed in `doc/release_notes.rst`.
 
 ## Releases
 
-`main` builds release 1.2 from `rtl/` and release 1.3 from `eco/underrun.patch`
-on a copy, and `make signoff` signs off both. Each earlier release is rebuilt
-and signed off by `make signoff` on a checkout of its release commit.
+`main` builds release 1.4 from `rtl/`, and `make signoff` signs it off. Each
+earlier release is rebuilt and signed off by `make signoff` on a checkout of
+its release commit: 98707d0 builds release 1.2 and then release 1.3 on it
+from `eco/underrun.patch`.
 
 | Release | Commit | Sources and configuration | Views | Rebuild |
 |---|---|---|---|---|
 | 1.0 | 5b65d58, views committed again at 36b4fd2 | `rtl/`, `signoff/izar_dsp.toml` at 6f426ff | `views/` at 6f426ff | `make signoff` at 6f426ff builds 1.0, then 1.1 on it |
 | 1.1 | 6f426ff | 1.0 with `eco/overrun.patch`, `signoff/izar_dsp_eco.toml` at 6f426ff | `views/release_1_1/` at 6f426ff | the same run |
-| 1.2 | ebbe247 | `rtl/`, `signoff/izar_dsp.toml` on `main` | `views/` on `main`, and `build/izar_dsp/views/` after `make views` | `make signoff` |
-| 1.3 | 98707d0 | 1.2 with `eco/underrun.patch`, `signoff/izar_dsp_eco.toml` on `main` | `views/release_1_3/` on `main`, and `build/izar_dsp_eco/views/` after `make eco-views` | `make signoff`, after 1.2 |
+| 1.2 | ebbe247 | `rtl/`, `signoff/izar_dsp.toml` at 98707d0 | `views/` at 98707d0 | `make signoff` at 98707d0 builds 1.2, then 1.3 on it |
+| 1.3 | 98707d0 | 1.2 with `eco/underrun.patch`, `signoff/izar_dsp_eco.toml` at 98707d0 | `views/release_1_3/` (also on `main`) | the same run |
+| 1.4 | c85d224 | `rtl/`, `signoff/izar_dsp.toml` on `main` | `views/` on `main`, and `build/izar_dsp/views/` after `make views` | `make signoff` |
 
 The 1.0 rebuilt since 4b70dfd has the release layout's cells, places and clock
 tree with 571 nets routed differently, because its clock stage now takes the
@@ -42,46 +41,48 @@ bank read registers in a fixed order (`runs/rebuild_order.rst`).
 ## Targets and measured results
 
 The 1.0 and 1.1 columns come from `make signoff` on a clean checkout of
-6f426ff (run `release_1_1_final` in `runs/runs.csv`), and the 1.2 column from
-`make signoff` on a clean checkout of ebbe247 (run `release_1_2`). Timing
+6f426ff (run `release_1_1_final` in `runs/runs.csv`), the 1.2 column from
+`make signoff` on a clean checkout of ebbe247 (run `release_1_2`), the 1.3
+column from run `release_1_3` and the 1.4 column from run `release_1_4`. Timing
 is sign-off's at the slow corner with extracted parasitics and 5% OCV unless a
 corner is named, and an own check is named where it measured the figure.
 
-| Target | Limit | 1.0 (6f426ff, run release_1_1_final) | 1.1 (6f426ff, run release_1_1_final) | 1.2 (ebbe247, run release_1_2) | 1.3 (98707d0, run release_1_3) | Measured by |
-|---|---|---|---|---|---|---|
-| Logic cells (buffers and ties aside) | about 31,000 planned, corrected to 27,400 | 27,392 with `SAMPLE_FIFO_DEPTH` = 32 | 27,236 resynthesized, of which the layout holds 1.0's cells less 10, plus 21 | 27,236, plus 396 spare gates and flops | 1.2's cells; 22 spare gates and 2 spare flops in use, 7 gates left dead | sign-off; spares by the floorplan check |
-| FIR cycles per output sample | at most 38 | 37.62, with host reads at the fastest allowed rate | 37.62 | 37.62 | 37.62 | bench `workload` |
-| Branch to target issue | at most 5 cycles | 4 | 4 | 4 | 4 | bench `branches`; traced cycle by cycle by `make latency` at a46060c |
-| Dependent MAC stalls | 0 | 0 | 0 | 0 | 0 | bench `mac`; traced by `make latency` at a46060c |
-| Setup, core_clk 8.474 ns and bus_clk 16.948 ns | WNS >= 0 | +0.358 ns | +0.363 ns | +0.364 ns | +0.353 ns | sign-off |
-| Hold, slow and fast corners | >= 0 | +0.032 ns (fast) | +0.033 ns (fast) | +0.096 ns (fast) | +0.097 ns (fast) | sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over | sign-off, every corner and mode |
-| Port skew (registers on port paths) | within sign-off's bound | pass | pass | pass (0.143 ns, bound 0.5) | pass (0.144 ns, bound 0.5) | sign-off |
-| Utilization at placement, 1.3:1 | 53% | 53.2% on a 1590.24 x 1224.72 um core (55.8% routed) | placement of 1.0 (55.8% routed) | 53.7% (56.5% routed) | placement of 1.2 | own check, sign-off |
-| Die area | fixed at RTL freeze | 2.009 mm2 (1610.40 x 1247.40 um) | the same, outline frozen | the same, LEF unchanged | the same, LEF unchanged | sign-off |
-| Clock insertion delay, slow | at most 2.7 ns | core_clk 2.332 ns, bus_clk 2.258 ns | core_clk 2.330 ns, bus_clk 2.258 ns | core_clk 2.327 ns, bus_clk 2.175 ns | core_clk 2.326 ns, bus_clk 2.175 ns | own check |
-| Clock skew per domain, slow | at most 0.6 ns | core_clk 0.555 ns, bus_clk 0.059 ns | core_clk 0.553 ns, bus_clk 0.059 ns | core_clk 0.543 ns, bus_clk 0.071 ns | core_clk 0.542 ns, bus_clk 0.071 ns | own check |
-| Gated flops | at least 90% | 98.7% (4,513 of 4,573) | 98.7% (4,513 of 4,574) | 98.7% (4,513 of 4,574, 72 spare flops apart) | 98.6% (4,513 of 4,576, the 2 new flops on an always-on leaf) | own check, all stopped in the idle window |
-| Idle power over workload power (cells) | at most 15% | 8.6% (1.746 of 20.365 mW) | 8.6% (1.756 of 20.381 mW) | 8.8% (1.792 of 20.370 mW) | 8.8% (1.802 of 20.368 mW) | own check, typical corner, extracted parasitics |
-| Dynamic power, workload window | | 35.5 mW | 35.6 mW | 35.5 mW | 35.5 mW | sign-off, typical corner; macros from their typical-only model, an estimate |
-| Static IR drop | at most 3% per rail | VDD 0.03%, VSS 0.23% (2.70 mV) | VDD 0.03%, VSS 0.23% (2.73 mV) | VDD 0.05% (0.57 mV), VSS 0.03% (0.39 mV) | VDD 0.05% (0.57 mV), VSS 0.03% (0.39 mV) | sign-off, typical corner, 150 um TopMetal2 feed grid |
-| DRC, LVS | clean | clean | clean | clean | clean | sign-off |
-| Scan shift, eight chains | every chain shifts | 96 and 639 to 640 flops, 0 wrong bits | 96 and 639 to 640 flops (chain 5 now 640), 0 wrong bits | 96 and 639 to 640 flops, 0 wrong bits | 96 and 639 to 642 flops (chain 5 holds the new flops), 0 wrong bits | own check |
-| ECO size (goals) | added <= 25, removed <= 10, resized 0, moved 0, rerouted nets <= 142 | | 21, 10, 0, 0, 105 | | 0, 0, 0, 0, 112 (limits 0, 0, 0, 0 and 112 for 1.3) | sign-off `frozen` |
-| Spare cells | about 1 to 1.5% of logic cells, groups at most about 200 um apart | | | 36 groups, 396 cells (1.45%), largest gap 200.3 um | 302 gates and 70 flops free, 7 dead gates added, largest gap 200.3 um | floorplan check |
-| Hand-off SDC in a plain timer | within 1 ps of sign-off's WNS | 0.001 ps at most | 0.001 ps at most | 0.001 ps at most | 0.000 ps | own check `views-sdc` |
+| Target | Limit | 1.0 (6f426ff, run release_1_1_final) | 1.1 (6f426ff, run release_1_1_final) | 1.2 (ebbe247, run release_1_2) | 1.3 (98707d0, run release_1_3) | 1.4 (c85d224, run release_1_4) | Measured by |
+|---|---|---|---|---|---|---|---|
+| Logic cells (buffers and ties aside) | about 31,000 planned, corrected to 27,400 | 27,392 with `SAMPLE_FIFO_DEPTH` = 32 | 27,236 resynthesized, of which the layout holds 1.0's cells less 10, plus 21 | 27,236, plus 396 spare gates and flops | 1.2's cells; 22 spare gates and 2 spare flops in use, 7 gates left dead | 27,757, plus 396 spare gates and flops | sign-off; spares by the floorplan check |
+| FIR cycles per output sample | at most 38 | 37.62, with host reads at the fastest allowed rate | 37.62 | 37.62 | 37.62 | 37.62 | bench `workload` |
+| Branch to target issue | at most 5 cycles | 4 | 4 | 4 | 4 | 4 | bench `branches`; traced cycle by cycle by `make latency` at a46060c |
+| Dependent MAC stalls | 0 | 0 | 0 | 0 | 0 | 0 | bench `mac`; traced by `make latency` at a46060c |
+| Setup, core_clk 8.474 ns and bus_clk 16.948 ns | WNS >= 0 | +0.358 ns | +0.363 ns | +0.364 ns | +0.353 ns | +0.671 ns | sign-off |
+| Hold, slow and fast corners | >= 0 | +0.032 ns (fast) | +0.033 ns (fast) | +0.096 ns (fast) | +0.097 ns (fast) | +0.100 ns (fast) | sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over | no pin over | sign-off, every corner and mode |
+| Port skew (registers on port paths) | within sign-off's bound | pass | pass | pass (0.143 ns, bound 0.5) | pass (0.144 ns, bound 0.5) | pass (0.112 ns, bound 0.5) | sign-off |
+| Utilization at placement, 1.3:1 | 53% | 53.2% on a 1590.24 x 1224.72 um core (55.8% routed) | placement of 1.0 (55.8% routed) | 53.7% (56.5% routed) | placement of 1.2 | 54.0% (56.3% routed) | own check, sign-off |
+| Die area | fixed at RTL freeze | 2.009 mm2 (1610.40 x 1247.40 um) | the same, outline frozen | the same, LEF unchanged | the same, LEF unchanged | the same, LEF unchanged | sign-off |
+| Clock insertion delay, slow | at most 2.7 ns | core_clk 2.332 ns, bus_clk 2.258 ns | core_clk 2.330 ns, bus_clk 2.258 ns | core_clk 2.327 ns, bus_clk 2.175 ns | core_clk 2.326 ns, bus_clk 2.175 ns | core_clk 2.285 ns, bus_clk 2.150 ns | own check |
+| Clock skew per domain, slow | at most 0.6 ns | core_clk 0.555 ns, bus_clk 0.059 ns | core_clk 0.553 ns, bus_clk 0.059 ns | core_clk 0.543 ns, bus_clk 0.071 ns | core_clk 0.542 ns, bus_clk 0.071 ns | core_clk 0.494 ns, bus_clk 0.080 ns | own check |
+| Gated flops | at least 90% | 98.7% (4,513 of 4,573) | 98.7% (4,513 of 4,574) | 98.7% (4,513 of 4,574, 72 spare flops apart) | 98.6% (4,513 of 4,576, the 2 new flops on an always-on leaf) | 98.6% (4,517 of 4,580, 72 spare flops apart) | own check, all stopped in the idle window |
+| Idle power over workload power (cells) | at most 15% | 8.6% (1.746 of 20.365 mW) | 8.6% (1.756 of 20.381 mW) | 8.8% (1.792 of 20.370 mW) | 8.8% (1.802 of 20.368 mW) | 9.9% (1.650 of 16.616 mW) | own check, typical corner, extracted parasitics |
+| Dynamic power, workload window | | 35.5 mW | 35.6 mW | 35.5 mW | 35.5 mW | 30.40 mW (goal at most 31.98 mW) | sign-off, typical corner; macros from their typical-only model, an estimate |
+| Filterbank window power (total, cells) | at most 90% of 1.3's | | | | 17.766 mW, 11.966 mW (run breakdown_1_3) | 15.752 mW (88.7%), 10.287 mW (86.0%) | own script `make own-idle-power`, typical corner, extracted parasitics; an estimate |
+| Output ports against 1.3, every cycle | equal | | | | | equal over 3,004,766 cycles and 6 seeds | own check `make lockstep` |
+| Static IR drop | at most 3% per rail | VDD 0.03%, VSS 0.23% (2.70 mV) | VDD 0.03%, VSS 0.23% (2.73 mV) | VDD 0.05% (0.57 mV), VSS 0.03% (0.39 mV) | VDD 0.05% (0.57 mV), VSS 0.03% (0.39 mV) | VDD 0.11% (1.33 mV), VSS 0.03% (0.42 mV) | sign-off, typical corner, 150 um TopMetal2 feed grid |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | sign-off |
+| Scan shift, eight chains | every chain shifts | 96 and 639 to 640 flops, 0 wrong bits | 96 and 639 to 640 flops (chain 5 now 640), 0 wrong bits | 96 and 639 to 640 flops, 0 wrong bits | 96 and 639 to 642 flops (chain 5 holds the new flops), 0 wrong bits | 96 and 640 to 641 flops, 0 wrong bits | own check |
+| ECO size (goals) | added <= 25, removed <= 10, resized 0, moved 0, rerouted nets <= 142 | | 21, 10, 0, 0, 105 | | 0, 0, 0, 0, 112 (limits 0, 0, 0, 0 and 112 for 1.3) |  | sign-off `frozen` |
+| Spare cells | about 1 to 1.5% of logic cells, groups at most about 200 um apart | | | 36 groups, 396 cells (1.45%), largest gap 200.3 um | 302 gates and 70 flops free, 7 dead gates added, largest gap 200.3 um | 36 groups, 396 cells (1.43%), largest gap 200.3 um | floorplan check |
+| Hand-off SDC in a plain timer | within 1 ps of sign-off's WNS | 0.001 ps at most | 0.001 ps at most | 0.001 ps at most | 0.000 ps | 0.001 ps at most | own check `views-sdc` |
 
 The design is flat, so its sign-off timing is flat timing. The RTL was frozen
 at commit 6341786, and the outline is fixed from then on. The RTL changes
 since are the overrun flag, added by an ECO in 1.1 and folded into the RTL for
-1.2, and the underrun flag with the error interrupt, made in 1.3 as a
-metal-only ECO on the spare cells. What closed timing after the freeze is
+1.2, the underrun flag with the error interrupt, made in 1.3 as a metal-only
+ECO on the spare cells and folded into the RTL for 1.4, and the enables and
+data holds of 1.4, which keep every output port's value in every cycle. What closed timing after the freeze is
 recorded in `runs/setup_closure.rst` (wire estimates scaled to the routed
 loads, timing-driven placement), `runs/slew_load.rst` (a buffer at each bank
-output) and `runs/clock_tree_closure.rst` (the two clock trees). Still open:
-two mutants on the default draw survive (`runs/mutants.rst`,
-`runs/mutants_underrun.rst`), and the core_clk skew leaves 0.058 ns under
-0.6 ns in 1.3.
+output) and `runs/clock_tree_closure.rst` (the two clock trees). Still open: two mutants on the default draw survive (`runs/mutants.rst`,
+`runs/mutants_underrun.rst`), and the core_clk skew leaves 0.106 ns under 0.6 ns in 1.4.
 
 ## Layout of the repository
 
@@ -104,11 +105,11 @@ together with Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP
 SG13G2 PDK under `$PDK_ROOT`.
 
 The test command is `make ci`. It runs the model's checks, `signoff run
-signoff/izar_dsp.toml --only lock,design,bench,coverage,mutants`, the same on
-the patched copy of release 1.3 with its model, the ECO map's proof and the
-layer comparison on their bad inputs, the flow through placement with the
-constraint and layout checks, `signoff run --early` on the placed database,
-and the constraint and floorplan checks with their bad inputs. `.ci/run`
+signoff/izar_dsp.toml --only lock,design,bench,coverage,mutants`, the flow
+through placement with the constraint and layout checks, `signoff run --early`
+on the placed database, the constraint and floorplan checks with their bad
+inputs, the layer comparison on its bad input, and the lockstep comparison with
+release 1.3's RTL and its bad input. `.ci/run`
 installs the Debian packages it needs and calls it.
 
 | Command | Result |
@@ -118,8 +119,9 @@ installs the Debian packages it needs and calls it.
 | `make views` | GDS, LEF, Liberty at slow and fast, scan netlist, SDC per mode and corner, SPEF and the spare-cell map in `build/izar_dsp/views/`, with a manifest |
 | `make latency` | cycle-by-cycle trace of a taken branch and a dependent MAC chain, on the RTL and the netlist |
 | `make own-checks` | the project's own checks on `build/izar_dsp/` |
-| `make eco-views` | the metal-only ECO: the one patch in `eco/` applied to a copy, its synthesis, the cone plan mapped onto the spare cells, the changed nets routed with the others held, and the views of 1.3 in `build/izar_dsp_eco/views/` |
-| `make eco-own-checks` | the project's own checks on the 1.3 layout, with the spare table, the changed layers and the bad inputs of the ECO stages |
-| `make eco-image` | the 1.3 picture with the spares in use and their nets highlighted |
-| `make signoff` | everything from a clean checkout to the GDS of 1.2 and of 1.3, then `signoff` and the own checks on both (needs `HOME` set, to any folder, since Magic crashes without it) |
+| `make lockstep` | release 1.3's RTL (from commit 98707d0) and `rtl/` side by side under the same stimulus, failing on the first output port that differs in any cycle |
+| `make eco-views` | the metal-only ECO (needs one patch in `eco/`, which holds none now): the patch applied to a copy, its synthesis, the cone plan mapped onto the spare cells, the changed nets routed with the others held, and the views of 1.3 in `build/izar_dsp_eco/views/` |
+| `make eco-own-checks` | the project's own checks on an ECO layout, with the spare table, the changed layers and the bad inputs of the ECO stages |
+| `make eco-image` | the picture of an ECO layout with the spares in use and their nets highlighted |
+| `make signoff` | everything from a clean checkout to the GDS of 1.4, then `signoff` and the own checks (needs `HOME` set, to any folder, since Magic crashes without it) |
 | `make vectors` | regenerates the test vectors from the model |
