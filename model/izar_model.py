@@ -286,6 +286,26 @@ class Machine:
             self.state = "halted"
             self.irq_status |= IRQ_HALT
 
+    # Host control
+
+    def host_halt(self):
+        """A host halt of a machine that waits on a stream or at WAIT, in a delay slot too. PC
+        stays at the waiting instruction, and a branch whose slots are still to issue stays
+        pending with its target."""
+        if self.state in ("blocked", "waiting"):
+            self.state = "halted"
+            self.irq_status |= IRQ_HALT
+
+    def host_run(self):
+        if self.state == "halted":
+            self.state = "running"
+
+    def host_write_pc(self, pc):
+        """A PC write cancels a pending branch."""
+        self.pc = pc & ADDRESS_MASK
+        self.branch_slots = 0
+        self.branch_target = None
+
     def execute(self, word, size, pc, in_delay_slot):
         if size == 1:
             return self.execute16(word, in_delay_slot)

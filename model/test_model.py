@@ -200,6 +200,51 @@ skip:   HALT
     assert result.irq_status == izar_model.IRQ_HALT
 
 
+HALT_IN_SLOT = """
+        MOVI    R2, #0
+        MOVI    R3, #1
+        EVENT
+        {branch}
+        {first}
+        {second}
+        ADDQ    R4, #1
+target: OUT     R2
+        OUT     R1
+        OUT     R4
+        HALT
+"""
+
+
+def test_host_halt_in_delay_slot():
+    for branch, expected in (("BR target", [1, 0xABCD0123, 0]), ("BREQ R3, target", [1, 0xABCD0123, 1])):
+        for first, second in (("IN R1", "ADDQ R2, #1"), ("ADDQ R2, #1", "IN R1")):
+            program = izar_asm.assemble(HALT_IN_SLOT.format(branch=branch, first=first, second=second))
+            whole = izar_model.run_program(program, [0xABCD0123])
+            assert whole.output == expected
+            machine = izar_model.Machine(program.words("text"))
+            blocked = machine.run()
+            assert blocked.state == "blocked" and blocked.output == []
+            waiting_pc = blocked.pc
+            machine.host_halt()
+            assert machine.state == "halted" and machine.pc == waiting_pc
+            machine.inputs.append(0xABCD0123)
+            machine.host_run()
+            resumed = machine.run()
+            assert resumed.output == whole.output, (branch, first)
+            assert resumed.state == "halted" and resumed.pc == whole.pc
+
+
+def test_pc_write_cancels_pending_branch():
+    program = izar_asm.assemble(HALT_IN_SLOT.format(branch="BR target", first="IN R1", second="ADDQ R2, #1"))
+    machine = izar_model.Machine(program.words("text"))
+    machine.run()
+    machine.host_halt()
+    machine.host_write_pc(machine.pc + 1)
+    machine.host_run()
+    result = machine.run()
+    assert result.output == [1, 0, 1]
+
+
 def test_loop_counts():
     result = run_source("""
         LOOP    #0, a

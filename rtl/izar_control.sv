@@ -140,6 +140,7 @@ module izar_control #(
   logic [1:0]  slot_count;
   logic        branch_taken;
   logic [10:0] branch_destination;
+  logic        target_lost;
 
   // E1 and E2 fields used by the interlocks
   logic        e1_valid;
@@ -207,6 +208,7 @@ module izar_control #(
   // halt and illegal instructions
   logic running;
   logic halt_pending;
+  logic stream_wait;
   logic halt_take;
   logic misplaced;
   logic illegal_take;
@@ -214,7 +216,9 @@ module izar_control #(
 
   assign running      = active && pipe_enable;
   assign halt_pending = halt_requested || halt_instruction || (step_mode && stepped);
-  assign halt_take    = running && halt_pending && (slot_count == 2'd0);
+  // A host halt may also stop at a delay slot that waits on its FIFO, which could
+  // wait for ever. The branch then stays pending across the halt.
+  assign halt_take    = running && halt_pending && ((slot_count == 2'd0) || (halt_requested && stream_wait));
   assign misplaced    = ((slot_count != 2'd0) && (is_branch || is_loop || is_halt || is_wait))
                         || (is_loop && (loop_depth == 2'd2));
   assign illegal_take = running && instruction_valid && (illegal || misplaced) && !halt_take;
@@ -244,6 +248,7 @@ module izar_control #(
   assign below_level        = in_count < level;
   assign input_empty        = (is_in || is_inx) && (in_count == 6'd0);
   assign output_full        = is_push && ((7'(out_count) + 7'(e1_push) + 7'(e2_push)) >= 7'(FIFO_DEPTH));
+  assign stream_wait        = instruction_valid && (input_empty || output_full);
   assign branch_hold        = is_branch && taken && !slots_ready;
   assign stall              = register_hazard || accumulator_hazard || input_empty || output_full
                               || (is_wait && below_level) || branch_hold || host_slot;
@@ -255,11 +260,15 @@ module izar_control #(
   assign memory_issue = running && instruction_valid && !halt_take && !illegal
                         && !register_hazard && !input_empty && !host_slot;
 
-  // redirects to fetch
-  assign redirect_request = is_loop || (is_branch && taken);
+  // redirects to fetch; after a halt at a delay slot, fetch has lost the branch's
+  // target, so the last slot sends it there as a LOOP does
+  logic target_redirect;
+
+  assign target_redirect  = target_lost && branch_taken && (slot_count == 2'd1);
+  assign redirect_request = is_loop || (is_branch && taken) || target_redirect;
   assign redirect         = issue && redirect_request;
   assign redirect_keep    = is_branch;
-  assign redirect_address = is_loop ? sequential : branch_target;
+  assign redirect_address = target_redirect ? branch_destination : is_loop ? sequential : branch_target;
   assign invalidate       = stop || host_invalidate;
   assign fetch_enable     = running;
 
@@ -280,13 +289,24 @@ module izar_control #(
     end
   end
 
+  // A PC write cancels a branch left pending by a halt.
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_count <= 2'd0;
-    end else if (stop) begin
+    end else if (illegal_take || host_pc_write) begin
       slot_count <= 2'd0;
     end else if (issue) begin
       slot_count <= is_branch ? 2'd2 : (slot_count == 2'd0) ? 2'd0 : slot_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_lost <= 1'b0;
+    end else if (illegal_take || host_pc_write || (issue && (slot_count == 2'd1))) begin
+      target_lost <= 1'b0;
+    end else if (halt_take && (slot_count != 2'd0)) begin
+      target_lost <= 1'b1;
     end
   end
 
