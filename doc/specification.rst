@@ -39,6 +39,8 @@ Loop stack             two entries of top (11 bits), end (11 bits), count (11 bi
 ``M`` is signed (two's complement, 11 bits). ``I``, ``L`` and ``B`` are
 unsigned halfword addresses or lengths. Every register, accumulator and
 address-unit register is zero after a core reset, and the loop stack is empty.
+``PC`` counts modulo 2048, so execution goes on from halfword 2047 to halfword
+0, also inside a 32-bit instruction.
 
 Memories
 ~~~~~~~~
@@ -52,12 +54,12 @@ is bits 15:0 of word ``w`` and halfword ``2w+1`` is bits 31:16.
 X and Y are addressed by the core in halfwords (11 bits) with the same
 little-endian layout. A 16-bit access reads or writes one halfword. A 16-bit
 load sign-extends the halfword to 32 bits, and a 16-bit store writes bits 15:0
-of the register. A 32-bit
-access at halfword address ``a`` covers halfword ``a`` (bits 15:0 of the
-register) and halfword ``a'`` (bits 31:16), where ``a' = a + 1`` except in
-modulo mode, where ``a'`` wraps as described under *Address units*. ``a`` may be
-odd, in which case the two halfwords lie in different words and therefore in
-different banks, and the access still takes one cycle.
+of the register. A 32-bit access at halfword address ``a`` covers halfword
+``a`` (bits 15:0 of the register) and halfword ``a'`` (bits 31:16), where
+``a' = (a + 1) mod 2048`` except in modulo mode, where ``a'`` wraps as
+described under *Address units*. ``a`` may be odd, in which case the two
+halfwords lie in different words and therefore in different banks, and the
+access still takes one cycle.
 
 Instruction formats
 ~~~~~~~~~~~~~~~~~~~
@@ -84,8 +86,8 @@ Class  Fields                      Instructions
                                    others illegal
 010    ``h[11:8]`` Rd,             ``ADDQ Rd, #k``: ``Rd = Rd + sext(k)``
        ``h[7:0]`` k
-011    ``h[11:10]`` kind,          ``SHLI``, ``SHRI``, ``SRAI``, ``RORI`` by
-       ``h[9:5]`` amount,          amount; ``h[4]`` must be 0
+011    ``h[11:10]`` kind,          kind 0 ``SHLI``, 1 ``SHRI``, 2 ``SRAI``,
+       ``h[9:5]`` amount,          3 ``RORI``, by amount; ``h[4]`` must be 0
        ``h[3:0]`` Rd
 100    ``h[11:8]`` op,             accumulator operations (below)
        ``h[7:6]`` An,
@@ -129,23 +131,24 @@ Major  Name        Fields
                    ``Rd = Rs + sext(k)``
 3      ``BR``      ``I[25:22]`` condition, ``I[21:18]`` Rs, ``I[10:0]``
                    target (absolute halfword address)
-4      ``LOOP``    ``I[22]`` count from ``Rs`` (``I[14:11]``) when 1, else
-                   ``I[21:11]`` immediate; ``I[10:0]`` end (halfword address
-                   just after the last instruction of the body)
+4      ``LOOP``    ``I[22]`` count from ``Rs[10:0]`` (``Rs`` in ``I[14:11]``)
+                   when 1, else ``I[21:11]`` immediate; ``I[10:0]`` end
+                   (halfword address just after the last instruction of the
+                   body)
 5      ``LD``/     ``I[25]`` memory, ``I[24:23]`` kind (as class 110),
        ``ST``      ``I[22:21]`` p, ``I[20:17]`` Rd, ``I[16:15]`` modify
                    (0 none, 1 post ``+M``, 2 post ``+k``, 3 pre ``+k``),
                    ``I[10:0]`` k (signed)
 6      ``SETA``    ``I[25]`` unit, ``I[24:22]`` register (0 ``I``, 1 ``M``,
-                   2 ``L``, 3 ``B``, 4 ``MODE``), ``I[21:20]`` p, ``I[19]``
-                   from ``Rs`` when 1 (``I[18:15]``, low bits), else
-                   ``I[10:0]`` k
+                   2 ``L``, 3 ``B``, 4 ``MODE``, 5 to 7 illegal), ``I[21:20]``
+                   p, ``I[19]`` from ``Rs`` when 1 (``I[18:15]``, low bits),
+                   else ``I[10:0]`` k
 7      ``MAC``     ``I[25:24]`` op (1 ``MAC``, 2 ``MSU``, 3 ``MPY``; 0
                    illegal), ``I[23:22]`` An, ``I[21:18]`` Rx, ``I[17]``
                    half of Rx (0 low, 1 high), ``I[16:13]`` Ry, ``I[12]``
                    half of Ry
-8      ``LOGI``    ``I[25:24]`` op (0 ``ANDI``, 1 ``ORI``, 2 ``XORI``),
-                   ``I[23:20]`` Rd, ``I[19:16]`` Rs, ``I[15:0]`` k
+8      ``LOGI``    ``I[25:24]`` op (0 ``ANDI``, 1 ``ORI``, 2 ``XORI``, 3
+                   illegal), ``I[23:20]`` Rd, ``I[19:16]`` Rs, ``I[15:0]`` k
                    (zero-extended)
 9      ``SHA``     ``I[25:24]`` An, ``I[5:0]`` s (signed, -32 to 31):
                    ``An = An << s`` for s >= 0, else arithmetic shift right
@@ -157,8 +160,7 @@ Major  Name        Fields
                    the word as a 16-bit store through ``Ip``
 =====  ==========  ===========================================================
 
-Unused field bits, including those marked "must be 0", are written as 0 by
-the assembler and ignored by the core. Other major values are illegal.
+Other major values are illegal.
 
 Dual MAC, ``I[31:30] = 11``:
 
@@ -183,6 +185,12 @@ their pointer by its ``M``. A move that loads the register that the X move also
 loads is legal, and the Y move's value is written. An ``ST16`` move stores the
 register as it was before the instruction. With both lanes off, the
 instruction only moves data and reads neither ``Rx`` nor ``Ry``.
+
+Unused field bits are written as 0 by the assembler and ignored by the core.
+They include the bits marked "must be 0" and the fields that an instruction
+names but does not use, for example ``k`` of ``LD``, ``ST`` and ``INX`` with
+modify 0 or 1, the fields of a lane or a move that is off, and ``Rx`` and
+``Ry`` with both lanes off.
 
 Branch conditions (``BR``, ``I[25:22]``): 0 always, 1 ``Rs == 0``, 2 ``Rs != 0``,
 3 ``Rs < 0``, 4 ``Rs >= 0``, 5 ``Rs > 0``, 6 ``Rs <= 0``; others illegal.
@@ -218,8 +226,8 @@ MODE     Name        ``modify(I, d)``
 =======  ==========  =============================================================
 0        linear      ``(I + d) mod 2048``
 1        modulo      ``I + d``, minus ``L`` if that is ``B + L`` or more, plus
-                     ``L`` if it is below ``B``; requires ``|d| <= L`` and
-                     ``B <= I < B + L``
+                     ``L`` if it is below ``B``; requires ``|d| <= L``,
+                     ``B <= I < B + L`` and ``B + L <= 2048``
 2        bit-rev     with ``L = 2^k`` (k from 1 to 10), bits ``k-1:0`` of ``I``
                      are added to bits ``k-1:0`` of ``d`` with the carry running
                      from bit ``k-1`` down to bit 0, and bits above are kept
@@ -271,9 +279,9 @@ An illegal instruction does not execute: the core halts with ``PC`` at that
 instruction and sets the error interrupt. Besides the illegal encodings, the
 core detects a branch, ``LOOP``, ``HALT`` or ``WAIT`` in a delay slot and a
 third ``LOOP``, and treats them as illegal instructions. The other rules of
-this section and the address-unit requirements (a modulo pointer inside its
-buffer with ``|d| <= L``) are not checked by the core, and a program that
-breaks them has no defined outcome.
+this section and the requirements of modulo mode (see *Address units*) are
+not checked by the core, and a program that breaks them has no defined
+outcome.
 The assembler rejects such programs where it can see the fault, and the model
 stops with an error.
 
@@ -490,8 +498,8 @@ The branch enters D in cycle 9 and waits one cycle for ``R3``, which the
 in cycles 11 and 12, and the target issues in cycle 13. That is four cycles
 after the branch entered D and three after it issued. This case gives the
 testbench figure ``branch_target_cycles`` (4 cycles, the worst of its
-measured branches), and a branch whose condition is ready reaches its target
-in three.
+measured branches). A branch whose condition is ready reaches its target
+three cycles after it enters D when both delay slots are already fetched.
 
 The six MACs from cycle 13 on issue in consecutive cycles, and each one adds
 into the ``A0`` that the one before it wrote. E2 writes ``A0`` in every cycle
@@ -567,8 +575,9 @@ and the ``LOOP`` over three bodies, and its last output ends with the branch
 back to the ``WAIT``. Inside a block the outputs are 35 cycles apart (34 before
 the last). When the next block is already in the FIFO, its first output comes
 44 cycles after the last output of the previous one, so a block takes 288
-cycles, or 36 per sample. Host accesses at the fastest rate add at most 12
-cycles to a block, which gives 37.5 cycles per sample.
+cycles, or 36 per sample. Host accesses at the fastest rate, 24 cycles apart,
+add at most 13 cycles to a block, since 13 of them fit in a block stretched to
+301 cycles. That gives 37.6 cycles per sample.
 
 Host access
 -----------
@@ -577,8 +586,8 @@ Host accesses arrive from the bus side as one registered request at a time.
 A host access to X or Y takes the bank for one ``core_clk`` cycle, in which
 the instruction in D does not issue. While the core runs, a host access to X
 or Y waits until at least 24 cycles have passed since the previous one, so
-host traffic costs a block of eight FIR outputs at most 12 cycles. Program memory and
-``PC`` accept host accesses only while the core is halted.
+host traffic costs a block of eight FIR outputs at most 13 cycles. Program
+memory and ``PC`` accept host accesses only while the core is halted.
 
 A register access is served in the ``core_clk`` cycle after the bus side
 raises its request, so it acts at the edge at which the AXI slave accepts the
