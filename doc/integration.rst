@@ -416,10 +416,9 @@ block's base layers.
   budget on 1.3.
 - Software finds ``UNDERRUN`` in ``STATUS`` bit 4 and clears it with
   ``CTRL`` bit 4. ``IRQ_STATUS`` bit 1 now also sets when ``OVERRUN`` or
-  ``UNDERRUN`` rises, so an SoC that routes ``irq[1]`` to its interrupt
-  controller gets an interrupt for a lost sample. The handler must clear
-  ``IRQ_STATUS`` bit 1 first and the flag after it, and clear the flag again
-  once the stream runs, since a clear loses to a set that lasts.
+  ``UNDERRUN`` rises from 0 to 1. While the flag stays 1, a further loss
+  raises no interrupt. The interface document, section *Error interrupt from
+  the stream flags*, gives the handler.
 - Scan chain 5 holds the two new flops and grows to 642 flops, so one load
   takes 642 shift cycles. The other chains keep their lengths.
 - The spare map of 1.3 lists 302 free gates and 70 free flops with their ties,

@@ -44,9 +44,10 @@ Port                       Dir    Width   Clock      Function
 =========================  =====  ======  =========  ==========================================
 
 A stream word moves when valid and ready are both 1 at a rising edge of
-``core_clk``. ``sample_in_ready`` is 1 while the input FIFO has room and the
-core is out of reset. ``sample_out_valid`` is 1 while the output FIFO holds a
-word, and ``sample_out_data`` is then the oldest word, straight from a flop.
+``core_clk``. A source may withdraw or change a word that has not been taken.
+``sample_in_ready`` is 1 while the input FIFO has room and the core is out of
+reset. ``sample_out_valid`` is 1 while the output FIFO holds a word, and
+``sample_out_data`` is then the oldest word, straight from a flop.
 
 Memory map
 ----------
@@ -65,7 +66,8 @@ Address          Name            Access
                                  words, bits 21:16 output FIFO words
 0x0008           ``PC``          bits 10:0; write only while halted
 0x000C           ``IRQ_STATUS``  bits 2:0, write 1 to clear
-0x0010           ``IRQ_ENABLE``  bits 2:0
+0x0010           ``IRQ_ENABLE``  bits 2:0, 0 after a core reset, kept by a bus
+                                 reset alone
 0x0014           ``ID``          read only, 0x495A_0001
 0x1000-0x1FFF    program         word ``(addr - 0x1000) / 4``, only while halted
 0x2000-0x2FFF    X               word ``(addr - 0x2000) / 4``
@@ -78,20 +80,20 @@ Register writes take the whole word and ignore ``WSTRB``. Memory writes apply
 A ``PC`` write or a program memory access while the core is not halted
 answers SLVERR and changes nothing.
 
-A ``CTRL`` write with ``HALT`` requests a halt, with ``STEP`` (and no
-``HALT``) steps one instruction if halted, and with ``RUN`` only resumes if
-halted. A write with both ``RUN`` and ``STEP`` steps. ``STATUS`` bit 1 is set
-while a ``WAIT`` below its level holds the decode stage, and bit 2 sets on an
-illegal instruction and stays set until a core reset. A ``PC`` read while the
-core runs returns the address of the next instruction to issue.
-``irq[i]`` is ``IRQ_STATUS[i] & IRQ_ENABLE[i]``, registered on
-``core_clk``. When the core sets an ``IRQ_STATUS`` bit in the cycle in which a
-write clears it, the bit stays set. ``IRQ_STATUS`` bit 0 sets each time the
-core goes from running to halted, whether by ``HALT``, an illegal instruction,
-a host halt or the end of a step. Bit 1 sets on an illegal instruction, and
-from release 1.3 also when ``OVERRUN`` or ``UNDERRUN`` rises (see *Error
-interrupt from the stream flags*). Bit 2 sets on ``SWI``. A reset clears all
-three, and the core leaving reset halted sets none.
+A ``CTRL`` write with ``HALT`` requests a halt, with ``STEP`` steps one
+instruction if halted, and with ``RUN`` only resumes if halted. ``HALT`` wins
+over ``RUN`` and ``STEP`` in one write, and a write with both ``RUN`` and
+``STEP`` steps. ``STATUS`` bit 1 is set while a ``WAIT`` below its level holds
+the decode stage, and bit 2 sets on an illegal instruction and stays set until
+a core reset. A ``PC`` read while the core runs returns the address of the
+next instruction to issue. ``irq[i]`` is ``IRQ_STATUS[i] & IRQ_ENABLE[i]``,
+registered on ``core_clk``. When the core sets an ``IRQ_STATUS`` bit in the
+cycle in which a write clears it, the bit stays set. ``IRQ_STATUS`` bit 0 sets
+at the edge at which ``STATUS.halted`` sets, whether by ``HALT``, an illegal
+instruction, a host halt or the end of a step. Bit 1 sets on an illegal
+instruction, and from release 1.3 also when ``OVERRUN`` or ``UNDERRUN`` rises
+(see *Error interrupt from the stream flags*). Bit 2 sets on ``SWI``. A core
+reset clears all three, and the core leaving reset halted sets none.
 
 The slave serves one transfer at a time. It accepts a write when both
 ``AWVALID`` and ``WVALID`` are 1, raising ``AWREADY`` and ``WREADY`` together
@@ -182,9 +184,9 @@ one of these holds:
 - ``UNDERRUN`` goes from 0 to 1 in the same sense
 
 Only the rising edge of a flag counts. A flag that is already 1 never sets
-bit 1 again while its condition lasts, and that includes an edge at which a
-clear of the flag loses to a set. Bit 1 is still cleared by writing 1 to it,
-and the core's set still wins over a clear at the same edge. ``irq[1]`` follows
+bit 1 again, and that includes an edge at which a clear of the flag loses to
+a set. Bit 1 is still cleared by writing 1 to it, and the core's set still
+wins over a clear at the same edge. ``irq[1]`` follows
 ``IRQ_STATUS[1] & IRQ_ENABLE[1]`` one ``core_clk`` edge later, as the other
 interrupt bits do. ``STATUS`` bit 2 still reports illegal instructions alone,
 so the handler tells the three causes apart by ``STATUS`` bits 2 to 4.
@@ -220,14 +222,16 @@ Row   Edge                                              UNDERRUN    IRQ_STATUS  
 
 The handler runs rows 4 to 8: it reads ``IRQ_STATUS``, reads ``STATUS``,
 clears bit 1 and then clears the flag. Bit 1 stays clear for the rest of the
-underrun. The clear in row 8 loses to the lasting request, so the flag is
-still 1 when the stream runs again (row 9), and while it is 1 a new underrun
-raises no interrupt. Software therefore reads ``STATUS`` again once the stream
-runs and clears the flag once more (row 10), which always succeeds while the
-output FIFO holds a word. The handler clears bit 1 before the flag. In the
-other order, an underrun between the two writes would set the flag again and
-have its interrupt cleared by the second write, which leaves the flag set with
-no interrupt pending.
+underrun. Since a clear made while the flag's set condition holds loses, the
+handler reads ``STATUS`` after clearing to see that the flag fell. The clear
+in row 8 loses to the lasting request, so the flag is still 1 when the stream
+runs again (row 9), and while it is 1 a new underrun raises no interrupt.
+Software therefore reads ``STATUS`` again once the stream runs and clears the
+flag once more (row 10), which always succeeds while the output FIFO holds a
+word. The handler clears bit 1 before the flag. In the other order, an
+underrun between the two writes would set the flag again and have its
+interrupt cleared by the second write, which leaves the flag set with no
+interrupt pending.
 
 ``UNDERRUN`` and the interrupt from both flags first appear in release 1.3. In
 releases 1.0 to 1.2 ``STATUS`` bit 4 reads 0, ``CTRL`` bit 4 has no effect,
