@@ -160,7 +160,7 @@ before it was filed, and gave DR-17 to DR-21.
      - serious
      - While the core runs, a host access to X or Y waits until 24 cycles
        after the previous one. A block of eight outputs takes 288 cycles and
-       loses at most 12, which gives 37.5 cycles per sample.
+       loses at most 13, which gives 37.6 cycles per sample.
      - ``workload`` run, with back-to-back host reads of X and Y during the
        FIR
    * - DR-12
