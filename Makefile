@@ -137,7 +137,7 @@ model-test:
 	$(PYTHON) model/gen_vectors.py --check
 
 # CI
-ci: model-test ci-signoff ci-flow gds-layers-bad lockstep lockstep-bad
+ci: model-test ci-signoff ci-flow lockstep lockstep-bad
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -178,6 +178,3 @@ include flow/backend.mk
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
 include scripts/lockstep.mk
-# Metal-only ECO stages on the final database, and their own checks
-include flow/eco_release.mk
-include scripts/eco_checks.mk

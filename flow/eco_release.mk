@@ -1,4 +1,6 @@
 # Metal-only ECO on the final database
+# The Makefile no longer includes this file. It runs at commit 98707d0, where make signoff
+# builds release 1.3 with it.
 # The release is built untouched in $(BUILD_DIR). A patch in eco/ is applied to a copy of the
 # RTL, bench, test programs and model, the copy is synthesised with the same script, and the
 # ECO stages map the change onto the release's spare cells in $(ECO_DIR), moving pins and

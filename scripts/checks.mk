@@ -163,3 +163,21 @@ power-breakdown-bad:
 	  --signoff tests/cases/power_breakdown_bad --liberty $(word 1,$(TYPICAL_LIBS)) \
 	  --macro-liberty $(word 2,$(TYPICAL_LIBS)) --out $(OWN_WORK)/power_breakdown_bad --run bad,\
 	  tests/cases/power_breakdown_bad/expected_failures.txt)
+
+.PHONY: output-crpr
+# Reconvergence credit on output paths
+# Plain OpenSTA on the hand-off views of each corner, with the view's derate and without.
+OUTPUT_CRPR_VIEWS ?= $(BUILD_DIR)/views
+OUTPUT_CRPR_REPORT ?= $(BUILD_DIR)/reports/output_crpr.txt
+output-crpr:
+	@mkdir -p $(dir $(OUTPUT_CRPR_REPORT))
+	@rm -f $(OUTPUT_CRPR_REPORT).new
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  env CRPR_LIBS="$$libs" CRPR_NETLIST=$(OUTPUT_CRPR_VIEWS)/$(DESIGN).v CRPR_TOP=$(DESIGN) \
+	    CRPR_SDC=$(OUTPUT_CRPR_VIEWS)/$(DESIGN)_func_$$corner.sdc CRPR_SPEF=$(OUTPUT_CRPR_VIEWS)/$(DESIGN)_$$corner.spef \
+	    CRPR_CORNER=$$corner timeout $(OWN_SECONDS) sta -no_init -exit scripts/output_crpr.tcl \
+	    >> $(OUTPUT_CRPR_REPORT).new 2>&1 || { tail -n 20 $(OUTPUT_CRPR_REPORT).new; exit 1; }; \
+	done
+	@mv $(OUTPUT_CRPR_REPORT).new $(OUTPUT_CRPR_REPORT)
+	@grep "^path " $(OUTPUT_CRPR_REPORT)

@@ -1,5 +1,7 @@
-# Own checks of a metal-only ECO, and the output-path credit measurement
-.PHONY: eco-layers gds-layers-bad check-floorplan-eco check-floorplan-eco-bad eco-spare-map output-crpr
+# Own checks of a metal-only ECO
+# The Makefile no longer includes this file. It runs at commit 98707d0, where make signoff
+# builds release 1.3 with it.
+.PHONY: eco-layers gds-layers-bad check-floorplan-eco check-floorplan-eco-bad eco-spare-map
 
 ECO_DIR ?= build/$(DESIGN)_eco
 ECO_CHECKS_WORK ?= $(ECO_DIR)/checks
@@ -105,20 +107,3 @@ ECO_SPARE_MAP ?= $(ECO_DIR)/views/$(DESIGN)_spares.csv
 eco-spare-map:
 	@mkdir -p $(dir $(ECO_SPARE_MAP))
 	$(SPARE_MAP) $(ECO_SPARE_MAP_DB) $(ECO_SPARE_MAP) --used $(ECO_SPARE_MAP_TABLE)
-
-# Reconvergence credit on output paths
-# Plain OpenSTA on the hand-off views of each corner, with the view's derate and without.
-OUTPUT_CRPR_VIEWS ?= $(BUILD_DIR)/views
-OUTPUT_CRPR_REPORT ?= $(BUILD_DIR)/reports/output_crpr.txt
-output-crpr:
-	@mkdir -p $(dir $(OUTPUT_CRPR_REPORT))
-	@rm -f $(OUTPUT_CRPR_REPORT).new
-	@for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  env CRPR_LIBS="$$libs" CRPR_NETLIST=$(OUTPUT_CRPR_VIEWS)/$(DESIGN).v CRPR_TOP=$(DESIGN) \
-	    CRPR_SDC=$(OUTPUT_CRPR_VIEWS)/$(DESIGN)_func_$$corner.sdc CRPR_SPEF=$(OUTPUT_CRPR_VIEWS)/$(DESIGN)_$$corner.spef \
-	    CRPR_CORNER=$$corner timeout $(ECO_CHECKS_SECONDS) sta -no_init -exit scripts/output_crpr.tcl \
-	    >> $(OUTPUT_CRPR_REPORT).new 2>&1 || { tail -n 20 $(OUTPUT_CRPR_REPORT).new; exit 1; }; \
-	done
-	@mv $(OUTPUT_CRPR_REPORT).new $(OUTPUT_CRPR_REPORT)
-	@grep "^path " $(OUTPUT_CRPR_REPORT)
