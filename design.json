@@ -77,7 +77,8 @@
       "+test=reset_bus",
       "+test=reset_both",
       "+test=overrun",
-      "+test=underrun"
+      "+test=underrun",
+      "+test=slot_halt"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3879,3 +3879,467 @@
     sample_out_ready <= 0;
     sample_in_valid <= 0;
   endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Host halt at a delay slot that waits on a stream FIFO
+  // ------------------------------------------------------------------------------------------
+
+  // A host halt must land at a waiting IN or OUT as it does at a WAIT. The HALT request acts at
+  // the edge E that accepts the CTRL write. An instruction that waits in the cycle after E does
+  // not issue, so STATUS.halted and IRQ_STATUS bit 0 set at E + 2, and irq[0], registered from
+  // bit 0, rises at E + 3.
+  localparam int SLOT_HALT_EDGES = 3;
+  localparam int SLOT_HALT_WATCH = 160;
+  localparam logic [31:0] SLOT_IN_WORD = 32'hABCD_0123;
+  localparam logic [31:0] SLOT_OUT_WORD = 32'h0000_4321;
+  localparam logic [31:0] SLOT_FILL_WORD = 32'h0000_0077;
+  localparam int SLOT_SCRATCH = 400;
+
+  bit     slot_receiver = 0;
+  bit     slot_receiver_open = 0;
+  bit     slot_watch = 0;
+  longint slot_halt_edge = -1;
+  longint slot_irq_edge = -1;
+
+  // The receiver asks for a word only while one is offered, so UNDERRUN never sets.
+  always @(negedge core_clk) begin
+    if (slot_receiver)
+      sample_out_ready <= slot_receiver_open && sample_out_valid === 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (slot_watch && slot_halt_edge < 0 && register_written(CTRL) && s_axi_wdata[1])
+      slot_halt_edge <= cycle + 1;
+  end
+
+  always @(negedge core_clk) begin
+    if (slot_watch && slot_halt_edge >= 0 && slot_irq_edge < 0 && irq[0] === 1'b1)
+      slot_irq_edge = cycle;
+  end
+
+  typedef enum {SLOT_IN, SLOT_OUT} slot_kind_t;
+
+  function automatic string slot_case_name(slot_kind_t kind, int slot, bit taken);
+    string name = kind == SLOT_IN ? "IN" : "OUT";
+    if (slot == 0)
+      name = {name, " ahead of the branch"};
+    else
+      name = {name, $sformatf(" in slot %0d", slot)};
+    return {name, taken ? ", taken" : ", not taken"};
+  endfunction
+
+  // Straight-line program with one BR, the waiting instruction in a slot or just ahead of the
+  // branch. R2 counts the second slot, R4 the instruction after the slots, and R3 is 1 so that
+  // BREQ R3 is not taken.
+  //
+  //   MOVI R2, #0; MOVI R3, #1
+  //   OUT kind: MOVI R1, #0x4321; MOVI R5, #0x77; LOOP #depth, f; OUT R5; f:
+  //   EVENT
+  //   ahead of the branch (slot 0): IN R1 or OUT R1
+  //   BR t or BREQ R3, t
+  //   slot 1: IN R1, OUT R1 or NOP
+  //   slot 2: ADDQ R2, #1 (slot 1) or IN R1, OUT R1 (slot 2)
+  //   ADDQ R4, #1
+  //   t: OUT R2; OUT R1 (IN kind); OUT R4; HALT
+  task automatic slot_program(slot_kind_t kind, int slot, bit taken, int depth, output int wait_pc,
+                              output int target, output int end_pc);
+    logic [15:0] waiting;
+    int outputs = 0;
+
+    waiting = kind == SLOT_IN ? in_reg(1) : out_reg(1);
+    code_clear();
+    put32(movi(2, 0));
+    put32(movi(3, 1));
+    if (kind == SLOT_OUT) begin
+      put32(movi(1, SLOT_OUT_WORD));
+      put32(movi(5, SLOT_FILL_WORD));
+      put32(loop_count(depth, code_size + 3));
+      put16(out_reg(5));
+      for (int i = 0; i < depth; i++)
+        expect_word(outputs++, SLOT_FILL_WORD);
+    end
+    put16(event_pulse());
+    if (slot == 0) begin
+      wait_pc = code_size;
+      put16(waiting);
+    end
+    target = code_size + 5;
+    put32(taken ? branch(0, 0, target) : branch(1, 3, target));
+    if (slot == 1)
+      wait_pc = code_size;
+    put16(slot == 1 ? waiting : slot == 2 ? addq(2, 1) : nop());
+    if (slot == 2)
+      wait_pc = code_size;
+    put16(slot == 2 ? waiting : addq(2, 1));
+    put16(addq(4, 1));
+    put16(out_reg(2));
+    if (kind == SLOT_IN)
+      put16(out_reg(1));
+    put16(out_reg(4));
+    put16(halt());
+    end_pc = code_size;
+
+    if (kind == SLOT_OUT)
+      expect_word(outputs++, SLOT_OUT_WORD);
+    expect_word(outputs++, 1);
+    if (kind == SLOT_IN)
+      expect_word(outputs++, SLOT_IN_WORD);
+    expect_word(outputs++, taken ? 0 : 1);
+    expect_outputs(outputs);
+  endtask
+
+  // Output FIFO depth, from a loop of OUT against a receiver that never asks
+  task automatic slot_fifo_depth(output int depth);
+    logic [31:0] status;
+
+    code_clear();
+    put32(movi(5, SLOT_FILL_WORD));       // 0
+    put32(loop_count(40, 5));             // 2
+    put16(out_reg(5));                    // 4
+    put16(halt());                        // 5
+    streams_clear();
+    slot_receiver_open = 0;
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_load();
+    code_start(0);
+    core_cycles(150);
+    read_status(status);
+    depth = int'(status[21:16]);
+    if (depth < 8 || depth > 32 || status[0])
+      stop_now($sformatf("slot halt: STATUS 0x%08h with the output blocked, expected a full FIFO of 8 to 32 words",
+                         status));
+  endtask
+
+  // Start a loaded program with the FIFO of its waiting instruction stuck, and check that it
+  // waits there
+  task automatic slot_start(string what, int wait_pc, int events_before);
+    logic [31:0] status;
+
+    code_start(0);
+    core_cycles(60);
+    read_status(status);
+    if (status[1:0] != 2'b00)
+      error($sformatf("%s: STATUS 0x%08h while the slot waits, expected halted 0 and waiting 0", what, status));
+    expect_pc(wait_pc, {what, ", running"});
+    if (event_count - events_before != 1)
+      error($sformatf("%s: %0d EVENT pulses before the branch, expected 1", what, event_count - events_before));
+  endtask
+
+  // HALT request at a waiting instruction: the halt lands at E + SLOT_HALT_EDGES, STATUS reads
+  // halted through E + SLOT_HALT_WATCH, PC is at the waiting instruction and program memory
+  // takes a write.
+  task automatic slot_halt_land(string what, int wait_pc, output bit landed);
+    logic [31:0] status;
+    logic [31:0] pc;
+    logic [1:0] response;
+    bit wrong = 0;
+
+    slot_watch = 1;
+    slot_halt_edge = -1;
+    slot_irq_edge = -1;
+    write_ok(CTRL, HALT);
+    if (slot_halt_edge < 0)
+      stop_now($sformatf("%s: the HALT write was not seen at the pins", what));
+    while (cycle < slot_halt_edge + SLOT_HALT_WATCH) begin
+      core_cycles(10);
+      read_status(status);
+      if (status[1:0] != 2'b01 && slot_irq_edge >= 0 && !wrong) begin
+        error($sformatf("%s: STATUS 0x%08h %0d edges after the HALT write, expected halted", what, status,
+                        cycle - slot_halt_edge));
+        wrong = 1;
+      end
+    end
+    slot_watch = 0;
+    landed = status[0];
+
+    if (slot_irq_edge < 0)
+      error($sformatf("%s: no halt after the HALT write at edge E, STATUS 0x%08h at E + %0d", what, status,
+                      cycle - slot_halt_edge));
+    else if (slot_irq_edge - slot_halt_edge != SLOT_HALT_EDGES)
+      error($sformatf("%s: irq[0] rose at E + %0d after the HALT write at edge E, expected E + %0d", what,
+                      slot_irq_edge - slot_halt_edge, SLOT_HALT_EDGES));
+
+    axi_write(PROG_BASE + 16'(4 * SLOT_SCRATCH), 32'h5A5A_0000 + 32'(wait_pc), 4'hF, response);
+    if (response !== OKAY) begin
+      error($sformatf("%s: program write after the halt answered %0d, expected OKAY", what, response));
+      return;
+    end
+    if (!landed)
+      return;
+    read_pc(pc);
+    expect_equal({what, ": PC after the halt"}, pc, wait_pc);
+    read_expect(PROG_BASE + 16'(4 * SLOT_SCRATCH), 32'h5A5A_0000 + 32'(wait_pc),
+                {what, ": program word written while halted"});
+    read_expect(PROG_BASE + 16'(2 * (wait_pc & ~1)), {code[(wait_pc & ~1) + 1], code[wait_pc & ~1]},
+                {what, ": program word at PC"});
+    $display("%s: irq[0] at E + %0d, PC %0d", what, slot_irq_edge - slot_halt_edge, pc);
+  endtask
+
+  // Let the stuck FIFO move: the input word is offered, or the receiver drains the fill words
+  task automatic slot_fifo_moves(string what, slot_kind_t kind, int depth);
+    int waited = 0;
+    if (kind == SLOT_IN) begin
+      in_words[0] = SLOT_IN_WORD;
+      in_total = 1;
+    end else begin
+      slot_receiver_open = 1;
+    end
+    while ((kind == SLOT_IN ? in_sent < 1 : out_received < depth) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 200)
+      error($sformatf("%s: the stuck FIFO did not move", what));
+  endtask
+
+  // The end of a program: its HALT, every output word once, no error
+  task automatic slot_finish(string what, int end_pc, int events_before);
+    logic [31:0] status;
+    logic [31:0] data;
+
+    slot_receiver_open = 1;
+    wait_irq_halt(2000, what);
+    wait_output(500);
+    core_cycles(20);
+    if (out_received != out_total)
+      error($sformatf("%s: %0d output words, expected %0d", what, out_received, out_total));
+    expect_pc(end_pc, {what, ", at the end"});
+    read_status(status);
+    if (status[2:0] != 3'b001 || status[4:3] != 2'b00)
+      error($sformatf("%s: STATUS 0x%08h at the end, expected halted and no error or flag", what, status));
+    read_ok(IRQ_STATUS, data);
+    expect_equal({what, ": IRQ_STATUS at the end"}, data, 32'h1);
+    if (event_count - events_before != 1)
+      error($sformatf("%s: %0d EVENT pulses, expected 1", what, event_count - events_before));
+  endtask
+
+  // The output receiver stays closed for OUT, so that its FIFO fills.
+  task automatic slot_reset(bit receiver_open);
+    slot_receiver_open = 0;
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    streams_clear();
+    slot_receiver_open = receiver_open;
+  endtask
+
+  // One variant: halt at the waiting instruction, patch program memory, let the FIFO move and
+  // resume, before or after the move
+  task automatic slot_halt_case(slot_kind_t kind, int slot, bit taken, int depth, bit run_first);
+    string what;
+    int wait_pc;
+    int target;
+    int end_pc;
+    int events_before;
+    bit landed;
+    logic [31:0] status;
+
+    what = slot_case_name(kind, slot, taken);
+    slot_reset(kind == SLOT_IN);
+    slot_program(kind, slot, taken, depth, wait_pc, target, end_pc);
+    code_load();
+    events_before = event_count;
+    slot_start(what, wait_pc, events_before);
+    slot_halt_land(what, wait_pc, landed);
+    if (!landed)
+      return;
+
+    if (run_first) begin
+      resume_core();
+      core_cycles(40);
+      read_status(status);
+      if (status[1:0] != 2'b00)
+        error($sformatf("%s: STATUS 0x%08h after RUN with the FIFO stuck, expected waiting at the slot", what,
+                        status));
+      expect_pc(wait_pc, {what, ", waiting again"});
+      slot_fifo_moves(what, kind, depth);
+    end else begin
+      slot_fifo_moves(what, kind, depth);
+      resume_core();
+    end
+    slot_finish(what, end_pc, events_before);
+  endtask
+
+  // A PC write at a halt in a slot cancels the branch. The new PC runs three increments and
+  // their outputs, which a late redirect to t would cut short.
+  //
+  //   t + 4: ADDQ R5, #1; ADDQ R6, #2; ADDQ R7, #4; NOP; NOP; OUT R5; OUT R6; OUT R7; HALT
+  task automatic slot_halt_pc_write();
+    string what = "PC write at a halt in slot 1";
+    int wait_pc;
+    int target;
+    int end_pc;
+    int entry;
+    int events_before;
+    bit landed;
+
+    slot_reset(1);
+    slot_program(SLOT_IN, 1, 1, 0, wait_pc, target, end_pc);
+    entry = code_size;
+    put16(addq(5, 1));
+    put16(addq(6, 2));
+    put16(addq(7, 4));
+    put16(nop());
+    put16(nop());
+    put16(out_reg(5));
+    put16(out_reg(6));
+    put16(out_reg(7));
+    put16(halt());
+    expect_word(0, 1);
+    expect_word(1, 2);
+    expect_word(2, 4);
+    expect_outputs(3);
+    code_load();
+    events_before = event_count;
+    slot_start(what, wait_pc, events_before);
+    slot_halt_land(what, wait_pc, landed);
+    if (!landed)
+      return;
+
+    write_ok(PC, entry);
+    expect_pc(entry, {what, ", after the write"});
+    resume_core();
+    slot_finish(what, code_size, events_before);
+  endtask
+
+  // A step from a halt in a slot issues the slots that are left and halts at the target of a
+  // taken branch, or after the slots of an untaken one. The IN's word is in the FIFO first.
+  task automatic slot_halt_step(int slot, bit taken);
+    string what;
+    int wait_pc;
+    int target;
+    int end_pc;
+    int events_before;
+    bit landed;
+    logic [31:0] status;
+
+    what = {"step from a halt at ", slot_case_name(SLOT_IN, slot, taken)};
+    slot_reset(1);
+    slot_program(SLOT_IN, slot, taken, 0, wait_pc, target, end_pc);
+    code_load();
+    events_before = event_count;
+    slot_start(what, wait_pc, events_before);
+    slot_halt_land(what, wait_pc, landed);
+    if (!landed)
+      return;
+
+    slot_fifo_moves(what, SLOT_IN, 0);
+    write_ok(IRQ_STATUS, 32'h7);
+    step_core(what);
+    expect_pc(taken ? target : target - 1, {what, ", after the step"});
+    read_status(status);
+    if (status[13:8] != 0 || out_received != 0)
+      error($sformatf("%s: STATUS 0x%08h and %0d output words after the step, expected the IN done and no OUT",
+                      what, status, out_received));
+    resume_core();
+    slot_finish(what, end_pc, events_before);
+  endtask
+
+  // A step over the branch stops at its waiting first slot, and a HALT lands there
+  task automatic slot_halt_in_step();
+    string what = "HALT during a step over the branch";
+    int wait_pc;
+    int target;
+    int end_pc;
+    int events_before;
+    bit landed;
+    logic [31:0] status;
+
+    slot_reset(1);
+    slot_program(SLOT_IN, 1, 1, 0, wait_pc, target, end_pc);
+    code_load();
+    write_ok(IRQ_ENABLE, 32'h7);
+    events_before = event_count;
+    for (int i = 0; i < 3; i++) begin
+      write_ok(IRQ_STATUS, 32'h7);
+      step_core(what);
+    end
+    expect_pc(wait_pc - 2, {what, ", at the branch"});
+
+    write_ok(IRQ_STATUS, 32'h7);
+    write_ok(CTRL, STEP);
+    core_cycles(60);
+    read_status(status);
+    if (status[1:0] != 2'b00)
+      error($sformatf("%s: STATUS 0x%08h with the slot waiting, expected the step still running", what, status));
+    expect_pc(wait_pc, {what, ", waiting in the step"});
+    slot_halt_land(what, wait_pc, landed);
+    if (!landed)
+      return;
+
+    slot_fifo_moves(what, SLOT_IN, 0);
+    resume_core();
+    slot_finish(what, end_pc, events_before);
+  endtask
+
+  // After a halt at slot 1 the target issues three cycles after the last slot. Both show as
+  // EVENT pulses.
+  //
+  //   EVENT; BR t; IN R1; EVENT; ADDQ R4, #1; t: EVENT; OUT R1; OUT R4; HALT
+  task automatic slot_halt_target_timing();
+    string what = "target after a halt in slot 1";
+    int events_before;
+    int spacing;
+    bit landed;
+    logic [31:0] status;
+
+    slot_reset(1);
+    code_clear();
+    put16(event_pulse());                 // 0
+    put32(branch(0, 0, 6));               // 1
+    put16(in_reg(1));                     // 3 slot
+    put16(event_pulse());                 // 4 slot
+    put16(addq(4, 1));                    // 5
+    put16(event_pulse());                 // 6 t
+    put16(out_reg(1));                    // 7
+    put16(out_reg(4));                    // 8
+    put16(halt());                        // 9
+    expect_word(0, SLOT_IN_WORD);
+    expect_word(1, 0);
+    expect_outputs(2);
+    code_load();
+    events_before = event_count;
+    code_start(0);
+    core_cycles(60);
+    expect_pc(3, {what, ", running"});
+    slot_halt_land(what, 3, landed);
+    if (!landed)
+      return;
+
+    slot_fifo_moves(what, SLOT_IN, 0);
+    resume_core();
+    slot_receiver_open = 1;
+    wait_irq_halt(2000, what);
+    wait_output(500);
+    expect_pc(10, {what, ", at the end"});
+    if (event_count - events_before != 3)
+      stop_now($sformatf("%s: %0d EVENT pulses, expected 3", what, event_count - events_before));
+    spacing = int'(event_cycles[events_before + 2] - event_cycles[events_before + 1]);
+    $display("%s: target EVENT %0d cycles after the slot EVENT", what, spacing);
+    if (spacing != 3)
+      error($sformatf("%s: the target issued %0d cycles after the last slot, expected 3", what, spacing));
+  endtask
+
+  task automatic run_slot_halt();
+    int depth;
+
+    in_valid_percent = 100;
+    out_direct = 1;
+    slot_receiver = 1;
+    slot_fifo_depth(depth);
+    $display("slot halt: output FIFO of %0d words", depth);
+
+    // outside the slots, as a reference for the bound
+    slot_halt_case(SLOT_IN, 0, 1, depth, 0);
+    slot_halt_case(SLOT_OUT, 0, 1, depth, 0);
+
+    for (int kind = 0; kind < 2; kind++)
+      for (int slot = 1; slot <= 2; slot++)
+        for (int taken = 1; taken >= 0; taken--)
+          slot_halt_case(slot_kind_t'(kind), slot, 1'(taken), depth, 1'(taken == 0));
+
+    slot_halt_pc_write();
+    slot_halt_step(1, 1);
+    slot_halt_step(2, 0);
+    slot_halt_in_step();
+    slot_halt_target_timing();
+    slot_reset(0);
+  endtask
