@@ -9,7 +9,8 @@ second reading of the plan added the cases R-1 to R-6. The plan of release
 of release 1.2, was reviewed in the same way and gave DR-12 to DR-16. The plan
 of release 1.4, a new layout of the function of 1.3 with at least 10% less
 workload power, was read for failures at limits, mode changes and budgets
-before it was filed, and gave DR-17 to DR-21.
+before it was filed, and gave DR-17 to DR-21. Two failing cases found on
+release 1.4 are kept as DR-22 and DR-23.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +303,28 @@ before it was filed, and gave DR-17 to DR-21.
        and the idle ratio names the total that it divides by.
      - the power breakdown script, which fails when the groups miss the total
        by more than 0.001 mW (``make power-breakdown-bad``)
+   * - DR-22
+     - The host halts the core while an ``IN`` in a delay slot waits on an
+       empty input FIFO with ``sample_in_valid`` held at 0, or an ``OUT`` or
+       ``OUTR`` in a slot waits on a full output FIFO with
+       ``sample_out_ready`` at 0. A halt was taken only outside the slots, so
+       ``STATUS.halted`` stayed 0, every program write answered SLVERR, and
+       only a core reset recovered. The FIR kernel's block ends with such an
+       ``OUTR``.
+     - serious
+     - A host halt also stops at a slot instruction that waits on its FIFO.
+       The branch stays pending, and the last slot redirects fetch to the
+       target after the resume. A ``PC`` write cancels the pending branch.
+     - bench run ``slot_halt`` (eight variants, ``PC`` write, step from a
+       slot, halt during a step), the model's checks of a host halt in a slot
+   * - DR-23
+     - The idle-power ratio was judged against the FIR window alone, and
+       that window holds the throughput test's back-to-back host reads of X
+       and Y. Against the whole sustained workload, the filterbank and the
+       FIR weighted by their cycles, the idle power of 1.4 is 14.3% instead
+       of 9.9%.
+     - serious
+     - The ratio divides by the cell power of the filterbank and of a FIR
+       phase without host traffic, weighted by their cycles, and fails above
+       15%.
+     - the own idle-power check (``make own-idle-power``) and its bad input

@@ -512,22 +512,23 @@ Halt, step and reset
 ~~~~~~~~~~~~~~~~~~~~
 
 A halt request (host or ``HALT``) takes effect at an instruction boundary
-outside the delay slots of a branch: issue stops, E1 and E2 drain, and
-``STATUS.halted`` sets with ``PC`` at the next instruction. After a ``LOOP``,
-a loop end or the second slot of a taken branch, ``PC`` already holds the
-redirected address, so a halt there needs no wait for the target. A host halt
-request during ``WAIT`` ends the wait and halts with ``PC`` at the ``WAIT``,
-so resume executes it again. An ``IN``, ``INX``, ``OUT`` or ``OUTR`` that waits
-on its FIFO is treated the same way, in a delay slot too.
+outside the delay slots of a branch, or at a delay slot that waits on its FIFO
+(see below). Issue stops, E1 and E2 drain, and ``STATUS.halted`` sets with
+``PC`` at the next instruction. After a ``LOOP``, a loop end or the second
+slot of a taken branch, ``PC`` already holds the redirected address, so a halt
+there needs no wait for the target. A host halt request during ``WAIT`` ends
+the wait and halts with ``PC`` at the ``WAIT``, so resume executes it again.
+An ``IN``, ``INX``, ``OUT`` or ``OUTR`` that waits on its FIFO is treated the
+same way, in a delay slot too.
 
-When nothing waits, the last instruction to issue after a host halt request
-is the one whose issue cycle ends with the ``core_clk`` edge at which the
-``HALT`` write is accepted (or the last delay slot after it, if it is a
-branch). ``STATUS.halted`` and ``IRQ_STATUS`` bit 0 set at the third edge
-after the edge that ends the last instruction's issue cycle. An instruction
-that waits in the cycle after the accepting edge does not issue, and the two
-bits then set at the second edge after the accepting edge, or at the third
-after the last issue if that is later.
+When nothing waits, the last instruction to issue after a host halt request is
+the one whose issue cycle ends with the ``core_clk`` edge at which the
+``HALT`` write is accepted (or the last delay slot after it, if it is a branch
+and no slot waits). ``STATUS.halted`` and ``IRQ_STATUS`` bit 0 set at the
+third edge after the edge that ends the last instruction's issue cycle. An
+instruction that waits in the cycle after the accepting edge does not issue,
+and the two bits then set at the second edge after the accepting edge, or at
+the third after the last issue if that is later.
 
 A host halt at a waiting delay slot leaves the branch pending. ``PC`` is at
 the waiting instruction, and the slots still to issue and the branch's target
@@ -539,9 +540,10 @@ three cycles after the last slot, as the top of a loop does after ``LOOP``. A
 ``PC`` with no slots pending. A host access to program memory leaves it
 pending.
 
-A step issues one instruction and halts again. A step over a taken branch
-issues the branch and both delay slots, and a step from a halt at a delay
-slot issues the slots that are left.
+A step issues one instruction and halts again. A step over a branch issues
+the branch and both delay slots, and a step from a halt at a delay slot
+issues the slots that are left. A step whose instruction waits on its FIFO
+waits with it until the FIFO moves or a host halt ends it.
 
 Every halt also invalidates the instruction register, the prefetch buffer and
 the fetch words, so a resume or a step fetches afresh from ``PC``. The first
