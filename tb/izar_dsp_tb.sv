@@ -759,14 +759,36 @@ module izar_dsp_tb;
     compare_memory(name, Y_BASE, "Y", 1);
   endtask
 
+  // A second run of a program that has just ended needs only the X and Y words that it
+  // changed. Each is judged against the model's final image before it is written back.
+  task automatic restore_vectors(string name);
+    logic [31:0] data;
+    for (int i = 0; i < WORDS; i++) begin
+      if (vector_xres[i] !== vector_x[i]) begin
+        read_ok(X_BASE + 16'(4 * i), data);
+        expect_equal($sformatf("%s: X word %0d", name, i), data, vector_xres[i]);
+        write_ok(X_BASE + 16'(4 * i), vector_x[i]);
+      end
+      if (vector_yres[i] !== vector_y[i]) begin
+        read_ok(Y_BASE + 16'(4 * i), data);
+        expect_equal($sformatf("%s: Y word %0d", name, i), data, vector_yres[i]);
+        write_ok(Y_BASE + 16'(4 * i), vector_y[i]);
+      end
+    end
+  endtask
+
   // Reset the core, load a model program, run it to its halt and check every result
-  task automatic start_model_program(string name, output int events_before, input bit reset_first = 1);
+  task automatic start_model_program(string name, output int events_before, input bit reset_first = 1,
+                                     input bit restore_only = 0);
     read_vectors(name);
     streams_clear();
     if (reset_first)
       apply_resets(1, 0, RESET_MIN_CYCLES);
     expect_pc(0, {name, " after reset"});
-    load_vectors();
+    if (restore_only)
+      restore_vectors(name);
+    else
+      load_vectors();
     write_ok(IRQ_STATUS, 32'h7);
     write_ok(IRQ_ENABLE, 32'h7);
     streams_from_vectors();

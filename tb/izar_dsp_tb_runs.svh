@@ -53,6 +53,8 @@
     int events_before;
     real active_start;
     real active_end;
+    real fir_start;
+    real fir_end;
     real idle_start;
     real idle_end;
     real spacing;
@@ -92,6 +94,31 @@
       active_end = 0;
     end
 
+    // The host reads are no part of the workload, so its FIR share comes from a second run of
+    // the same blocks without any bus traffic. The first run is halted in its WAIT and the
+    // second starts from a core reset on the program's initial X and Y words.
+    read_status(status);
+    if (status[1:0] != 2'b10 || status[13:8] != 0)
+      error($sformatf("fir64 with host reads: STATUS is 0x%08h, expected waiting on an empty input FIFO",
+                      status));
+    halt_core("fir64 with host reads");
+    expect_pc(expected_pc, "fir64 with host reads");
+    if (event_count - events_before != expected_events)
+      error($sformatf("fir64 with host reads: %0d EVENT pulses, expected %0d", event_count - events_before,
+                      expected_events));
+    start_model_program("fir64", events_before, 1, 1);
+    wait_output(200000);
+
+    if (out_total > FIR_BLOCK) begin
+      fir_start = real'(out_cycles[0]) * period_ns;
+      fir_end = real'(out_cycles[out_total - 1]) * period_ns;
+      $display("FIR without host reads: %0.2f cycles per sample", worst_block_spacing(out_total));
+    end else begin
+      error("fir64 without host reads gave too few outputs to measure");
+      fir_start = 0;
+      fir_end = 0;
+    end
+
     // WAIT phase: the FIR waits for a block that never comes, with both clocks running and
     // no bus or stream traffic.
     core_cycles(100);
@@ -113,6 +140,8 @@
 
     $display("FIGURE active_start_ns %0.1f", active_start);
     $display("FIGURE active_end_ns %0.1f", active_end);
+    $display("FIGURE fir_start_ns %0.1f", fir_start);
+    $display("FIGURE fir_end_ns %0.1f", fir_end);
     $display("FIGURE idle_start_ns %0.1f", idle_start);
     $display("FIGURE idle_end_ns %0.1f", idle_end);
   endtask
