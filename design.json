@@ -77,8 +77,7 @@
       "+test=reset_bus",
       "+test=reset_both",
       "+test=overrun",
-      "+test=underrun",
-      "+test=slot_halt"
+      "+test=underrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -315,8 +315,8 @@ release 1.4 are kept as DR-22 and DR-23.
      - A host halt also stops at a slot instruction that waits on its FIFO.
        The branch stays pending, and the last slot redirects fetch to the
        target after the resume. A ``PC`` write cancels the pending branch.
-     - bench run ``slot_halt`` (eight variants, ``PC`` write, step from a
-       slot, halt during a step), the model's checks of a host halt in a slot
+     - bench run ``debug`` (eight variants, ``PC`` write, step from a slot,
+       halt during a step), the model's checks of a host halt in a slot
    * - DR-23
      - The idle-power ratio was judged against the FIR window alone, and
        that window holds the throughput test's back-to-back host reads of X

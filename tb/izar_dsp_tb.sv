@@ -1011,7 +1011,6 @@ module izar_dsp_tb;
       "reset_both": run_reset_both();
       "overrun":    run_overrun();
       "underrun":   run_underrun();
-      "slot_halt":  run_slot_halt();
       default:      stop_now($sformatf("unknown run %s", test_name));
     endcase
 

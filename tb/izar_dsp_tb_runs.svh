@@ -2262,6 +2262,7 @@
     debug_skipped_seta();
     debug_wait();
     host_stalls();
+    debug_slot_halt();
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -4347,7 +4348,7 @@
       error($sformatf("%s: the target issued %0d cycles after the last slot, expected 3", what, spacing));
   endtask
 
-  task automatic run_slot_halt();
+  task automatic debug_slot_halt();
     int depth;
 
     in_valid_percent = 100;
