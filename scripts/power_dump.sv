@@ -36,6 +36,24 @@ module izar_power_dump;
     end
   end
 
+  // Traffic in the dumped window
+  bit dumping = 0;
+  int bus_cycles = 0;
+  int inputs = 0;
+  int outputs = 0;
+
+  always @(posedge bench.core_clk) begin
+    if (dumping) begin
+      if (bench.s_axi_awvalid || bench.s_axi_wvalid || bench.s_axi_arvalid || bench.s_axi_bvalid
+          || bench.s_axi_rvalid)
+        bus_cycles++;
+      if (bench.sample_in_valid && bench.sample_in_ready)
+        inputs++;
+      if (bench.sample_out_valid && bench.sample_out_ready)
+        outputs++;
+    end
+  end
+
   // The run ends with the window, since the simulator cannot stop a dump once started.
   initial begin
     if ($value$plusargs("dump_file=%s", file_name)) begin
@@ -46,8 +64,10 @@ module izar_power_dump;
       #(from_ns);
       $dumpfile(file_name);
       $dumpvars(0, bench.dut);
+      dumping = 1;
       #(to_ns - from_ns);
-      $display("DUMP END %0.1f ns", $realtime);
+      $display("DUMP END %0.1f ns, %0d bus cycles, %0d inputs, %0d outputs", $realtime, bus_cycles, inputs,
+               outputs);
       $finish;
     end
   end
