@@ -238,12 +238,15 @@ module izar_dsp_tb;
   endtask
 
   // Event monitor
+  // The debug run gives more than 256 pulses before its last measured case.
+  localparam int EVENT_RECORDS = 4096;
+
   int     event_count = 0;
-  longint event_cycles [0:255];
+  longint event_cycles [0:EVENT_RECORDS-1];
 
   always @(posedge core_clk) begin
     if (event_out === 1'b1) begin
-      if (event_count < 256)
+      if (event_count < EVENT_RECORDS)
         event_cycles[event_count] <= cycle;
       event_count <= event_count + 1;
     end
