@@ -8,9 +8,11 @@ TopMetal2 grid. This note gives what the top level must provide and check, and
 what it can rely on. The ports and registers are in the interface document, and
 the timing figures are derived in the timing constraints document.
 
-The committed views under ``views/`` are those of release 1.4, a new layout of
-release 1.3's function, and the section *Release 1.4* at the end gives what it
-changes for the top level and its figures. Where a section below names release
+The committed views under ``views/`` are those of release 1.5, a new layout
+that mends a host halt at a waiting delay slot, and the section *Release 1.5*
+at the end gives what it changes for the top level and its figures. Release
+1.5 is not signed off, since no clean-checkout ``make signoff`` has been run
+for it. Where a section below names release
 1.2, its figures come from the layout of release 1.2, built by ``make signoff``
 on a clean checkout of commit ebbe247 (run ``release_1_2`` in the run table).
 Release 1.3 was a metal-only change of that layout (section *Release 1.3*).
@@ -406,7 +408,8 @@ block's base layers.
   TopMetal2 and their vias are unchanged in the GDS. The masks of Metal1 to
   Metal5 and Via1 to Via4 change (``runs/eco_underrun.rst``, changed layers).
 - The Liberty views of 1.3 are committed under ``views/release_1_3/``, and
-  ``make signoff`` builds every view of 1.3 into ``build/izar_dsp_eco/views/``.
+  ``make signoff`` at 98707d0 builds every view of 1.3 into
+  ``build/izar_dsp_eco/views/``.
   The top level must time the block again with them. Only the stream
   handshake's arcs move by more than 50 ps, since the new logic reads the
   handshake: ``sample_out_valid``'s clock-to-output by up to 0.26 ns (its flop
@@ -431,7 +434,7 @@ Release 1.4
 Release 1.4 keeps the function of 1.3 at every port in every cycle and cuts
 its power (release notes, version 1.4). It is a new layout at the same
 outline, pins and pin order, so the top level keeps its floorplan, and its
-views are under ``views/`` (run ``release_1_4``).
+views are under ``views/`` at commit c85d224 (run ``release_1_4``).
 
 - The LEF is byte-identical to 1.3's and 1.2's. The GDS is a new layout: every
   layer changes, and the top level must take the new GDS, netlist and SPEF
@@ -455,6 +458,38 @@ views are under ``views/`` (run ``release_1_4``).
   cells of 1.3's change are free again in this layout.
 - Software sees no change. ``STATUS``, ``CTRL`` and ``IRQ_STATUS`` and every
   cycle count are 1.3's.
+
+Release 1.5
+-----------
+
+Release 1.5 changes one behaviour of 1.4 and is a new layout at the same
+outline, pins and pin order (release notes, version 1.5). Its views are under
+``views/`` (run ``r15_dev``). It is not signed off.
+
+- A host halt now takes effect while an ``IN``, ``INX``, ``OUT`` or ``OUTR``
+  in a delay slot waits on its FIFO, so a host can always halt the core and
+  load a new program, also when the output interpolator stops while the FIR
+  kernel's last ``OUTR`` finds the output FIFO full. The branch stays pending
+  and a resume finishes the program as it would have run. A ``PC`` write
+  cancels the pending branch (specification, *Halt, step and reset*).
+- The LEF is byte-identical to 1.4's. The GDS is a new layout, and the top
+  level must take the new GDS, netlist and SPEF with it.
+- The top level must time the block again with the new Liberty views. 276 of
+  the 806 timing tables of the slow view moved by more than 0.1 ns against
+  1.4's, the largest by 1.09 ns. Sign-off met every port budget on the 1.5
+  layout.
+- Sign-off gives a static drop of 0.46 mV on VDD and 0.50 mV on VSS (0.04%
+  each) at the workload's power, with the grid and feed points of 1.2.
+- The workload power at the typical corner is 30.21 mW in the FIR window with
+  the host reading X and Y back to back (sign-off). The sustained workload,
+  the filterbank and the FIR without host traffic weighted by their cycles,
+  takes 11.35 mW of standard-cell power, and the idle window 1.613 mW, which
+  is 14.2% of it (own check, limit 15%). These rest on the SRAM's
+  typical-only power model and are estimates.
+- Scan shifts in eight chains as before. The ``core_clk`` chains hold 640 or 641 flops and chain 0
+  holds 96, and every chain shifts with no wrong bit (own check).
+- The spare grid is 1.2's, 36 groups with 396 gates and flops and their ties,
+  all free.
 
 Estimates
 ---------

@@ -1,6 +1,119 @@
 Izar-DSP release notes
 ======================
 
+Version 1.5
+-----------
+
+Version 1.5 is the design at commit 4d6b7ae. It is not signed off, since no
+``make signoff`` on a clean checkout in an empty build folder has been run
+for it. It mends one fault of 1.4 and is a new layout at the same clock,
+outline, pins and pin order, with a LEF byte-identical to 1.4's.
+
+- A host halt now also takes effect at an ``IN``, ``INX``, ``OUT`` or
+  ``OUTR`` in a delay slot that waits on its FIFO. In 1.4 such a halt never
+  took effect while the FIFO stayed stuck, so ``STATUS.halted`` stayed 0,
+  every program write answered ``SLVERR``, and only a core reset recovered.
+  The FIR kernel's block ends with such an ``OUTR``. The branch stays pending
+  across the halt, a resume or step goes on through the rest of the slots to
+  the target, and a ``PC`` write cancels the pending branch (specification,
+  *Halt, step and reset*, and design review, DR-22).
+- The idle-power figure is judged against the whole sustained workload, the
+  filterbank and a FIR phase without host traffic weighted by their cycles,
+  and no longer against the FIR window with the throughput test's host reads
+  (DR-23). Against the old window the same idle power reads 9.8% (1.613 of 16.445 mW).
+- The metal-only ECO stages of 1.3 are out of the build and CI and run at
+  98707d0.
+
+Every other behaviour at the ports is 1.4's. ``make lockstep`` still finds
+every output port equal to 1.3's in every cycle of its traffic, which holds no
+host halt at a waiting delay slot. The record is ``runs/release_1_5.rst``.
+
+Sign-off
+~~~~~~~~
+
+The layout was built by ``make views`` in an empty build folder on 4 threads
+(run ``r15_dev``), from the flow inputs of 4d6b7ae. In that build folder,
+``make signoff`` at 01705ec passed every sign-off check that completed, DRC,
+LVS, timing, IR drop and the goals among them, but failed the bench's
+``debug`` run on a testbench fault (an EVENT record of 256 entries) and
+with it the coverage, mutant and gate-level checks, and the run was stopped
+by the kernel's out-of-memory killer during the ``faults`` check. After the
+testbench fix, ``signoff run --only bench,coverage,mutants,gatesim,record``
+and ``signoff run --only faults`` at 4d6b7ae passed every item (faults 18 of
+18), and CI passed at 4d6b7ae. The own checks ran at 4d6b7ae on the same build
+(every one passed; ``views-sdc`` compared with the slack figures of the
+``--record`` run's report, since the stopped run wrote none).
+
+=======================================  ===================  ===================
+Figure                                   1.4                  1.5
+=======================================  ===================  ===================
+``power_mw``, FIR window, typical        30.40 mW             30.21 mW
+(estimate)
+filterbank window, total / cells         15.75 / 10.29 mW     15.59 / 10.13 mW
+(own script, estimate)
+idle over sustained workload, cells      14.3% (see DR-23)    14.2%
+setup WNS, slow corner, 5% OCV           +0.671 ns            +0.531 ns
+hold WNS, every corner                   +0.100 ns            +0.093 ns
+slew, capacitance, fanout                no pin over          no pin over
+core_clk insertion / skew, slow          2.285 / 0.494 ns     2.276 / 0.454 ns
+bus_clk insertion / skew, slow           2.150 / 0.080 ns     2.116 / 0.093 ns
+cell area                                617,569 um2          613,349 um2
+static IR drop, VDD / VSS                1.33 / 0.42 mV       0.46 / 0.50 mV
+flops behind clock gates                 98.6%                98.6%
+FIR cycles per output sample             37.62                37.62
+DRC, LVS                                 clean                clean
+=======================================  ===================  ===================
+
+The 1.4 idle figure weights the filterbank (10.287 mW, 4,711 cycles) and the
+FIR window with host reads (16.616 mW, 1,156 cycles) of run ``release_1_4`` by
+their cycles. The new check was not run on 1.4's final layout. On a rebuild of
+1.4 stopped after detailed routing, before the ECO rounds, it gave 14.3% (1.649
+of 11.511 mW).
+
+Views
+~~~~~
+
+The LEF is byte-identical to 1.4's. The Liberty views under ``views/`` are
+those of the 1.5 layout and are named under ``[[rebuilt]]``. Against 1.4's,
+276 of 806 timing tables of the slow view moved by more than 0.1 ns, the
+largest by 1.09 ns, so the top level must time the block again.
+
+Open items
+~~~~~~~~~~
+
+- No clean-checkout ``make signoff`` of 1.5, so it is not signed off. On this
+  machine the flow took about three hours to the views (global routing 75
+  minutes, detailed routing 62, the ECO rounds 28).
+- The bench covers a host halt at a waiting ``IN`` or ``OUT`` in either slot
+  of a taken or untaken branch, with a ``PC`` write, a step from a slot and a
+  halt during a step. It does not cover ``INX`` or ``OUTR`` in a slot, a
+  branch with a waiting slot inside a loop body, a program write that
+  changes the pending slot or target, a halt accepted while the first slot
+  issues and the second then waits, or a FIFO that moves at the edge at which
+  the halt is accepted.
+- A ``LOOP`` whose body ends at halfword 2047 (end address 0) runs its body
+  once in the RTL and the full count in the model. The assembler rejects such
+  a loop, and the specification does not forbid it. Found by a scratch
+  simulation, not mended.
+- The workload run's second FIR phase restores the 16 X words that the first
+  changes and checks them against the model; a word that the first run left
+  wrong and the second writes correctly would not be seen.
+- The two control mutant survivors of 1.4 stay (``'4'(position) < total``
+  stuck at 1 in ``izar_fetch``, ``y_access`` stuck at 1 in ``memory_issue &&
+  y_access``). Both change power only, and no check of clock edges or bank
+  enables has been written. The other two survivors are 1.0's kinds.
+- The 107 survivors of seeds 1 to 24 and the five seeds under sign-off's
+  26-of-30 bar are not answered.
+- ``make lockstep`` starts both copies from all zeros in a two-state
+  simulator, compares outputs only, and drives no scan shift.
+- The address pins of the X and Y banks still follow the pointer while a bank
+  is disabled.
+- A core reset pulse shorter than the one that resets the core can close the
+  AXI port for up to 3 ``bus_clk`` cycles, and a transfer in flight then gets
+  ``SLVERR`` although it took effect. The bench does not cover short pulses.
+- Repeatability is tested at 4 threads only, and the hand-off SDC has been
+  loaded in OpenSTA only.
+
 Version 1.4
 -----------
 
@@ -63,8 +176,8 @@ DRC, LVS                                 clean                clean
 Views
 ~~~~~
 
-The LEF is byte-identical to 1.3's. The Liberty views under ``views/`` are
-those of the 1.4 layout and are named under ``[[rebuilt]]``. Against 1.3's
+The LEF is byte-identical to 1.3's. The Liberty views under ``views/`` at
+c85d224 are those of the 1.4 layout and are named under ``[[rebuilt]]``. Against 1.3's
 (``views/release_1_3/``) 251 of 806 timing tables moved by more than 0.1 ns
 at the slow corner, 136 of them up and 115 down, and the largest moves are
 ``sample_in_data[10]`` setup by 1.00 ns at the slow corner (0.43 ns at the fast

@@ -26,3 +26,4 @@ release_1_3,6_final,0.353,0.0,,,0.097,0,0,622816,56.54,eco_underrun.rst
 r14_a,6_final,,,,,,0,,,,power_recovery.rst
 r14_d,6_final,0.681,0.0,,,0.098,0,,,,power_recovery.rst
 release_1_4,6_final,0.671,0.0,,,0.100,0,0,617569,56.27,power_recovery.rst
+r15_dev,6_final,0.531,0.0,,,0.093,0,0,613349,56.05,release_1_5.rst
