@@ -124,6 +124,10 @@ views: $(VIEWS)
 # Sign-off, then the project's own checks
 # Both always run, and either failure fails the target. Magic, which sign-off's lvs check
 # runs, crashes at start-up when HOME is unset. Any folder, even an empty one, will do.
+# Sign-off gets 9 of the machine's 15 cores: its faults check builds and runs one bench per
+# fault side by side, and with one per core (15) next to sign-off's own process the 48 GB
+# machine ran out of memory. Nine takes the 18 faults in two rounds, as 15 did.
+SIGNOFF_CORES = 9
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifeq ($(origin HOME),undefined)
 $(error make signoff: HOME is unset, and Magic crashes at start-up without it)
@@ -132,6 +136,6 @@ endif
 
 signoff: views
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  exit $$status
