@@ -11,8 +11,9 @@ the timing figures are derived in the timing constraints document.
 The committed views under ``views/`` are those of release 1.5, a new layout
 that mends a host halt at a waiting delay slot, and the section *Release 1.5*
 at the end gives what it changes for the top level and its figures. Release
-1.5 is not signed off, since no clean-checkout ``make signoff`` has been run
-for it. Where a section below names release
+1.5 is not signed off: its passing sign-off (run ``r15_clean``) ran in a
+second ``make signoff`` on the build that ``make signoff`` had made from an
+empty folder, not in one run (release notes, version 1.5). Where a section below names release
 1.2, its figures come from the layout of release 1.2, built by ``make signoff``
 on a clean checkout of commit ebbe247 (run ``release_1_2`` in the run table).
 Release 1.3 was a metal-only change of that layout (section *Release 1.3*).
@@ -464,7 +465,7 @@ Release 1.5
 
 Release 1.5 changes one behaviour of 1.4 and is a new layout at the same
 outline, pins and pin order (release notes, version 1.5). Its views are under
-``views/`` (run ``r15_dev``). It is not signed off.
+``views/`` (run ``r15_clean``). It is not signed off.
 
 - A host halt now takes effect while an ``IN``, ``INX``, ``OUT`` or ``OUTR``
   in a delay slot waits on its FIFO, so a host can always halt the core and

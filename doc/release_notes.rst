@@ -5,9 +5,10 @@ Version 1.5
 -----------
 
 Version 1.5 is the design at commit 4d6b7ae. It is not signed off, since no
-``make signoff`` on a clean checkout in an empty build folder has been run
-for it. It mends one fault of 1.4 and is a new layout at the same clock,
-outline, pins and pin order, with a LEF byte-identical to 1.4's.
+single ``make signoff`` on a clean checkout in an empty build folder has
+passed (*Sign-off* below). It mends one fault of 1.4 and is a new layout at
+the same clock, outline, pins and pin order, with a LEF byte-identical to
+1.4's.
 
 - A host halt now also takes effect at an ``IN``, ``INX``, ``OUT`` or
   ``OUTR`` in a delay slot that waits on its FIFO. In 1.4 such a halt never
@@ -31,18 +32,20 @@ host halt at a waiting delay slot. The record is ``runs/release_1_5.rst``.
 Sign-off
 ~~~~~~~~
 
-The layout was built by ``make views`` in an empty build folder on 4 threads
-(run ``r15_dev``), from the flow inputs of 4d6b7ae. In that build folder,
-``make signoff`` at 01705ec passed every sign-off check that completed, DRC,
-LVS, timing, IR drop and the goals among them, but failed the bench's
-``debug`` run on a testbench fault (an EVENT record of 256 entries) and
-with it the coverage, mutant and gate-level checks, and the run was stopped
-by the kernel's out-of-memory killer during the ``faults`` check. After the
-testbench fix, ``signoff run --only bench,coverage,mutants,gatesim,record``
-and ``signoff run --only faults`` at 4d6b7ae passed every item (faults 18 of
-18), and CI passed at 4d6b7ae. The own checks ran at 4d6b7ae on the same build
-(every one passed; ``views-sdc`` compared with the slack figures of the
-``--record`` run's report, since the stopped run wrote none).
+``make signoff`` on a clean checkout of 98e1995 (design of 4d6b7ae, later
+changes documents only) in an empty build folder, beside the locked limits, on
+4 threads and with ``HOME`` an empty folder, built every level to the views in
+140 minutes. Its LEF and Liberty equal the committed views, and its final
+database, netlist, SDC and spare map are byte-identical to those of the
+development run ``r15_dev``. Every sign-off check up to ``faults`` passed, DRC,
+LVS, timing, IR drop, the goals, the bench and the mutants among them. Then
+the kernel's out-of-memory killer stopped sign-off, as ``faults`` started one
+bench build per core. With sign-off given 9 cores (062373e), ``make signoff``
+at 062373e in the same build folder rebuilt nothing and gave ``SIGNOFF PASS``
+for ``izar_dsp`` with 32 checks passed (faults 18 of 18), and every own check
+passed (run ``r15_clean``). ``signoff run --release`` on that build gave ``SIGNOFF PASS`` with 32 checks passed. The figures below are that run's.
+The passing sign-off was a second ``make signoff`` on the first one's build,
+not one run from an empty folder.
 
 =======================================  ===================  ===================
 Figure                                   1.4                  1.5
@@ -81,9 +84,9 @@ largest by 1.09 ns, so the top level must time the block again.
 Open items
 ~~~~~~~~~~
 
-- No clean-checkout ``make signoff`` of 1.5, so it is not signed off. On this
-  machine the flow took about three hours to the views (global routing 75
-  minutes, detailed routing 62, the ECO rounds 28).
+- No single ``make signoff`` from an empty build folder has passed, so 1.5 is
+  not signed off (*Sign-off* above). From the stage times of run ``r15_clean``,
+  such a run takes about 3 hours 10 minutes on this machine (an estimate).
 - The bench covers a host halt at a waiting ``IN`` or ``OUT`` in either slot
   of a taken or untaken branch, with a ``PC`` write, a step from a slot and a
   halt during a step. It does not cover ``INX`` or ``OUTR`` in a slot, a

@@ -144,9 +144,51 @@ branch (1.188 mW of it in its clock tree). The check's bad input (a database
 with 1,000 toggling flops) fails with ``17.208 mW is 63.6% of the sustained
 workload's 27.070 mW``, measured on a 1.4 rebuild.
 
+Clean-checkout run ``r15_clean``
+--------------------------------
+
+``make signoff`` ran on a clean checkout of 98e1995 beside the locked limits,
+in an empty build folder on 4 threads, with ``HOME`` set to an empty folder.
+The flow took 140 minutes to the views (global routing 68, detailed routing
+39). Every stage's database up to the final one, the final DEF and netlist,
+the views' SDC and spare map are byte-identical to those of ``r15_dev``; the
+GDS differs in its date fields only, the SPEF in its date line only, and the
+LEF and Liberty equal the committed views. Sign-off then passed every check up
+to ``faults``::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1511 s
+    PASS  goals        10 of 10 items passed, 0 s
+    bash: line 4: 22159 Killed                  signoff run signoff/izar_dsp.toml
+
+The ``faults`` check had started 15 bench builds side by side, one per core,
+and the kernel's out-of-memory killer stopped sign-off's own process (4.1 GB
+resident). The own checks that followed passed, but for ``views-sdc``, which
+found no sign-off report. With sign-off given 9 cores (062373e), ``make
+signoff`` at 062373e in the same build folder rebuilt nothing and gave::
+
+    PASS  faults       18 of 18 items passed, 420 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS izar_dsp: 32 passed; not applicable: frozen, levels
+    own checks passed
+
+Used memory peaked at 31 GB, when ``faults`` started. Every figure of the
+report equals ``r15_dev``'s: setup +0.531 ns, hold +0.093 ns (fast),
+``power_mw`` 30.205, cell area 613,350 um2, IR drop 0.457 mV (VDD) and 0.497
+mV (VSS), port skew 0.098 ns, the same four mutant survivors, faults 18 of 18.
+The own checks of the second ``make signoff`` judged the workload measurement
+and used the lockstep build of the first one, whose inputs had not changed,
+and gave the same figures as on ``r15_dev`` (idle power 14.2%,
+gated flops 98.6%, scan chains of 96 and 640 to 641 flops, lockstep equal over
+3,004,766 cycles). ``signoff run --release -j 9`` on that build
+then gave ``SIGNOFF PASS izar_dsp: 32 passed; not applicable: frozen, levels``.
+
+So 1.5 is not signed off by one ``make signoff`` from an empty build folder:
+the passing sign-off ran in a second ``make signoff`` on the first one's build.
+
 Not done
 --------
 
-No ``make signoff`` on a clean checkout in an empty build folder, so release
-1.5 is not signed off. ``signoff run --release`` was not run. Repeatability
-was not tested at another thread count.
+No single ``make signoff`` on a clean checkout in an empty build folder has
+passed, so release 1.5 is not signed off. Repeatability was not tested at
+another thread count.

@@ -11,22 +11,20 @@ banks interleaved by word. `core_clk` runs at 118 MHz and `bus_clk` at
 
 ![Release 1.5: the layout, with the spare-cell groups highlighted](runs/izar_dsp_1_5.png)
 
-**Status: release 1.5 is not signed off.** No `make signoff` on a clean
-checkout in an empty build folder has been run for it. Release 1.5 mends a
-host halt that never took effect while an `IN`, `INX`, `OUT` or `OUTR` in a
-delay slot waited on a stuck FIFO (specification, *Halt, step and reset*), and
-is a new layout with the same outline, pins and pin order (LEF byte-identical
-to 1.4's). Its layout was built by `make views` in an empty build folder (run
-`r15_dev`). In that build folder every sign-off check passed, though not in
-one run: `make signoff` at 01705ec passed all but the testbench's `debug` run (a testbench fault) and
-the checks that run it, and was stopped in `faults` by the out-of-memory
-killer; after the testbench fix, `signoff run --only
-bench,coverage,mutants,gatesim,record` and `--only faults` at 4d6b7ae passed
-(`runs/release_1_5.rst`). Every own check
-passed on that build at 4d6b7ae, and the figures below come from it. The idle
-power is 14.2% of the sustained workload's standard-cell power (1.613 of
-11.352 mW, the filterbank and a FIR phase without host traffic weighted by
-their cycles, limit 15%). Open items are listed in `doc/release_notes.rst`.
+**Status: release 1.5 is not signed off.** No single `make signoff` on a clean
+checkout in an empty build folder has passed for it. The layout that `make
+signoff` built from an empty build folder at 98e1995 passed every sign-off
+check (SIGNOFF PASS, 32 checks) and every own check, but in a second `make
+signoff` at 062373e on that build, since the out-of-memory killer had stopped
+the first one's sign-off (run `r15_clean`, `runs/release_1_5.rst`). `signoff
+run --release` on that build gave SIGNOFF PASS. Release 1.5 mends a host halt
+that never took effect while an `IN`, `INX`, `OUT` or `OUTR` in a delay slot
+waited on a stuck FIFO (specification, *Halt, step and reset*), and is a new
+layout with the same outline, pins and pin order (LEF byte-identical to
+1.4's). The idle power is 14.2% of the sustained workload's standard-cell
+power (1.613 of 11.352 mW, the filterbank and a FIR phase without host traffic
+weighted by their cycles, limit 15%), a typical-corner estimate. Open items
+are listed in `doc/release_notes.rst`.
 
 ## Releases
 
@@ -42,7 +40,7 @@ from `eco/underrun.patch`.
 | 1.2 | ebbe247 | `rtl/`, `signoff/izar_dsp.toml` at 98707d0 | `views/` at 98707d0 | `make signoff` at 98707d0 builds 1.2, then 1.3 on it |
 | 1.3 | 98707d0 | 1.2 with `eco/underrun.patch`, `signoff/izar_dsp_eco.toml` at 98707d0 | `views/release_1_3/` (also on `main`) | the same run |
 | 1.4 | c85d224 | `rtl/`, `signoff/izar_dsp.toml` at c85d224 | `views/` at c85d224 | `make signoff` at c85d224 |
-| 1.5 | not signed off; layout of 4d6b7ae | `rtl/`, `signoff/izar_dsp.toml` on `main` | `views/` on `main`, and `build/izar_dsp/views/` after `make views` | `make signoff` |
+| 1.5 | 4d6b7ae, not signed off | `rtl/`, `signoff/izar_dsp.toml` on `main` | `views/` on `main` | `make signoff` |
 
 The 1.0 rebuilt since 4b70dfd has the release layout's cells, places and clock
 tree with 571 nets routed differently, because its clock stage now takes the
@@ -51,15 +49,16 @@ bank read registers in a fixed order (`runs/rebuild_order.rst`).
 ## Targets and measured results
 
 The 1.2 column comes from `make signoff` on a clean checkout of ebbe247 (run
-`release_1_2` in `runs/runs.csv`), the 1.3 column from run `release_1_3` and
-the 1.4 column from run `release_1_4`, each a clean-checkout run. The 1.0 and
-1.1 figures are in `doc/release_notes.rst`. The 1.5 column comes from run
-`r15_dev` on the layout that `make views` built from the flow inputs of
-4d6b7ae, which is not a clean-checkout sign-off. Timing
-is sign-off's at the slow corner with extracted parasitics and 5% OCV unless a
-corner is named, and an own check is named where it measured the figure.
+`release_1_2` in `runs/runs.csv`), the 1.3 column from run `release_1_3`, the
+1.4 column from run `release_1_4`, each a clean-checkout run. The 1.5 column
+comes from run `r15_clean`: `make signoff` built every level from an empty
+build folder at 98e1995, and its sign-off passed in a second `make signoff` at
+062373e on that build, so it is not one clean-checkout run. The 1.0 and 1.1
+figures are in `doc/release_notes.rst`. Timing is sign-off's at the slow corner
+with extracted parasitics and 5% OCV unless a corner is named, and an own check
+is named where it measured the figure.
 
-| Target | Limit | 1.2 (ebbe247, run release_1_2) | 1.3 (98707d0, run release_1_3) | 1.4 (c85d224, run release_1_4) | 1.5 (4d6b7ae, run r15_dev) | Measured by |
+| Target | Limit | 1.2 (ebbe247, run release_1_2) | 1.3 (98707d0, run release_1_3) | 1.4 (c85d224, run release_1_4) | 1.5 (98e1995 and 062373e, run r15_clean) | Measured by |
 | --- | --- | --- | --- | --- | --- | --- |
 | Logic cells (buffers and ties aside) | about 31,000 planned, corrected to 27,400 | 27,236, plus 396 spare gates and flops | 1.2's cells; 22 spare gates and 2 spare flops in use, 7 gates left dead | 27,757, plus 396 spare gates and flops | 27,644, plus 396 spare gates and flops | sign-off; spares by the floorplan check |
 | FIR cycles per output sample | at most 38 | 37.62 | 37.62 | 37.62 | 37.62 | bench `workload` |
@@ -95,7 +94,7 @@ host halt at a waiting delay slot of 1.5. What closed timing after the freeze
 is recorded in `runs/setup_closure.rst` (wire estimates scaled to the routed
 loads, timing-driven placement), `runs/slew_load.rst` (a buffer at each bank
 output) and `runs/clock_tree_closure.rst` (the two clock trees). Still open:
-the clean-checkout sign-off of 1.5, four mutants on the default draw survive
+one passing `make signoff` from an empty build folder for 1.5, four mutants on the default draw survive
 (`runs/mutants.rst`, `runs/mutants_underrun.rst`, `runs/power_recovery.rst`),
 and the core_clk skew leaves 0.146 ns under 0.6 ns in 1.5.
 
