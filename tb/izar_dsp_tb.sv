@@ -897,22 +897,36 @@ module izar_dsp_tb;
     code_size = 0;
   endtask
 
+  // Code placed past halfword 2047 goes on at halfword 0, as PC does, while code_size keeps
+  // counting so that a load from the start address still covers it.
+  task automatic code_at(int address);
+    code_size = address;
+  endtask
+
   task automatic put16(logic [15:0] halfword);
-    code[code_size] = halfword;
+    code[code_size % 2048] = halfword;
     code_size++;
   endtask
 
   // The first halfword of a 32-bit instruction holds I[31:16].
   task automatic put32(logic [31:0] instruction);
-    code[code_size] = instruction[31:16];
-    code[code_size + 1] = instruction[15:0];
+    code[code_size % 2048] = instruction[31:16];
+    code[(code_size + 1) % 2048] = instruction[15:0];
     code_size += 2;
   endtask
 
-  // Load the code with a few words of NOP behind it, since fetch reads ahead.
+  // Load the code from the word that holds a halfword address on, with a few words of NOP
+  // behind it, since fetch reads ahead.
+  task automatic code_load_from(int address);
+    int word;
+    for (int w = address / 2; w < (code_size + 1) / 2 + 4; w++) begin
+      word = w % WORDS;
+      write_ok(PROG_BASE + 16'(4 * word), {code[2 * word + 1], code[2 * word]});
+    end
+  endtask
+
   task automatic code_load();
-    for (int w = 0; w < (code_size + 1) / 2 + 4; w++)
-      write_ok(PROG_BASE + 16'(4 * w), {code[2 * w + 1], code[2 * w]});
+    code_load_from(0);
   endtask
 
   task automatic code_start(int entry);

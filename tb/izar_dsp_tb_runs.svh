@@ -1696,6 +1696,211 @@
     run_code("large modulo", outputs, code_size, 32'h1);
   endtask
 
+  // Hardware loops whose bodies reach halfword 2047, where PC and the fetch pair go on at
+  // halfword 0. Each case starts from a core reset with the output stream always ready.
+  int wrap_entry;
+
+  task automatic wrap_begin(int entry);
+    streams_clear();
+    apply_resets(1, 0, RESET_MIN_CYCLES);
+    code_clear();
+    code_at(entry);
+    wrap_entry = entry;
+  endtask
+
+  // A case that misses its halt is halted by the host, so the cases after it still run.
+  task automatic wrap_run(string name, int outputs, int end_pc);
+    logic [31:0] data;
+    logic [31:0] pc;
+    longint start;
+    string words = "";
+
+    expect_outputs(outputs);
+    code_load_from(wrap_entry);
+    code_start(wrap_entry);
+    start = cycle;
+    while (irq[0] !== 1'b1 && cycle - start < 2000)
+      @(negedge core_clk);
+    if (irq[0] !== 1'b1) begin
+      error($sformatf("loop wrap %s: no halt within 2000 cycles", name));
+      halt_core(name);
+    end
+    wait_output(200);
+    read_pc(pc);
+    expect_equal($sformatf("loop wrap %s: PC", name), pc, end_pc);
+    read_irq_status(3'h1, name, data);
+    for (int i = 0; i < out_received && i < STREAM_WORDS; i++)
+      words = {words, $sformatf(" %0d", out_seen[i])};
+    $display("loop wrap %s: words%s, PC %0d, %0d cycles", name, words, pc, cycle - start);
+  endtask
+
+  task automatic directed_loop_wrap();
+    int ready_percent = out_ready_percent;
+
+    out_ready_percent = 100;
+
+    // end 0 after 16-bit instructions, pairs at 2040 and 2044
+    wrap_begin(2036);
+    put32(movi(1, 0));                    // 2036
+    put32(loop_count(3, 0));              // 2038
+    put16(addq(1, 1));                    // 2040
+    for (int i = 0; i < 7; i++)
+      put16(addq(2, 1));                  // 2041 to 2047
+    put16(out_reg(1));                    // 0
+    put16(out_reg(2));                    // 1
+    put16(halt());                        // 2
+    expect_word(0, 3);
+    expect_word(1, 21);                   // 3 x 7
+    wrap_run("end 0, body 2040 to 2047", 2, 3);
+
+    // single halfword body, every pass a fetch at 2047
+    wrap_begin(2045);
+    put32(loop_count(5, 0));              // 2045
+    put16(addq(1, 1));                    // 2047
+    put16(out_reg(1));                    // 0
+    put16(halt());                        // 1
+    expect_word(0, 5);
+    wrap_run("end 0, body 2047", 1, 2);
+
+    // 14 halfwords, pairs at 2034, 2038, 2042 and 2046
+    wrap_begin(2032);
+    put32(loop_count(2, 0));              // 2032
+    put16(addq(1, 1));                    // 2034
+    for (int i = 0; i < 13; i++)
+      put16(addq(2, 2));                  // 2035 to 2047
+    put16(out_reg(1));                    // 0
+    put16(out_reg(2));                    // 1
+    put16(halt());                        // 2
+    expect_word(0, 2);
+    expect_word(1, 52);                   // 2 x 13 x 2
+    wrap_run("end 0, body 2034 to 2047", 2, 3);
+
+    // 32-bit instructions at 2044 and 2046, the last one ending the body
+    wrap_begin(2040);
+    put32(loop_count(4, 0));              // 2040
+    put16(addq(1, 1));                    // 2042
+    put16(addq(2, 3));                    // 2043
+    put32(addi(4, 4, 7));                 // 2044
+    put32(addi(3, 3, 5));                 // 2046
+    put16(out_reg(1));                    // 0
+    put16(out_reg(2));                    // 1
+    put16(out_reg(3));                    // 2
+    put16(out_reg(4));                    // 3
+    put16(halt());                        // 4
+    expect_word(0, 4);
+    expect_word(1, 12);                   // 4 x 3
+    expect_word(2, 20);                   // 4 x 5
+    expect_word(3, 28);                   // 4 x 7
+    wrap_run("end 0, 32-bit at 2046", 4, 5);
+
+    // end 1 in the pair read at 2047, the loop top
+    wrap_begin(2045);
+    put32(loop_count(3, 1));              // 2045
+    put16(addq(1, 1));                    // 2047
+    put16(addq(2, 2));                    // 0
+    put16(out_reg(1));                    // 1
+    put16(out_reg(2));                    // 2
+    put16(halt());                        // 3
+    expect_word(0, 3);
+    expect_word(1, 6);                    // 3 x 2
+    wrap_run("end 1, body 2047 to 0", 2, 4);
+
+    // end 1 in the pair read at 2046, after a 32-bit instruction at 2047 and 0
+    wrap_begin(2040);
+    put32(loop_count(4, 1));              // 2040
+    put16(addq(1, 1));                    // 2042
+    for (int i = 0; i < 4; i++)
+      put16(addq(2, 1));                  // 2043 to 2046
+    put32(addi(3, 3, 100));               // 2047
+    put16(out_reg(1));                    // 1
+    put16(out_reg(2));                    // 2
+    put16(out_reg(3));                    // 3
+    put16(halt());                        // 4
+    expect_word(0, 4);
+    expect_word(1, 16);                   // 4 x 4
+    expect_word(2, 400);                  // 4 x 100
+    wrap_run("end 1, 32-bit at 2047", 3, 5);
+
+    // end 2 as the last halfword of the pair read at 2046, the loop top
+    wrap_begin(2044);
+    put32(loop_count(2, 2));              // 2044
+    put16(addq(1, 1));                    // 2046
+    for (int i = 0; i < 3; i++)
+      put16(addq(2, 1));                  // 2047 to 1
+    put16(out_reg(1));                    // 2
+    put16(out_reg(2));                    // 3
+    put16(halt());                        // 4
+    expect_word(0, 2);
+    expect_word(1, 6);                    // 2 x 3
+    wrap_run("end 2, body 2046 to 1", 2, 5);
+
+    // end 2 in the pair read at 2047, after a 32-bit instruction at 0
+    wrap_begin(2045);
+    put32(loop_count(5, 2));              // 2045
+    put16(addq(1, 1));                    // 2047
+    put32(addi(3, 3, 7));                 // 0
+    put16(out_reg(1));                    // 2
+    put16(out_reg(3));                    // 3
+    put16(halt());                        // 4
+    expect_word(0, 5);
+    expect_word(1, 35);                   // 5 x 7
+    wrap_run("end 2, body 2047 to 1", 2, 5);
+
+    // end 3 past the pair read at 2046, in the pair at 2
+    wrap_begin(2044);
+    put32(loop_count(3, 3));              // 2044
+    put16(addq(1, 1));                    // 2046
+    for (int i = 0; i < 4; i++)
+      put16(addq(2, 1));                  // 2047 to 2
+    put16(out_reg(1));                    // 3
+    put16(out_reg(2));                    // 4
+    put16(halt());                        // 5
+    expect_word(0, 3);
+    expect_word(1, 12);                   // 3 x 4
+    wrap_run("end 3, body 2046 to 2", 2, 6);
+
+    // Nested, the inner loop ends at 2047 and the outer at 0, so both ends are in the pair
+    // read at 2044 and the inner pop lets the outer loop repeat from the same pair.
+    wrap_begin(2036);
+    put32(loop_count(3, 0));              // 2036
+    put16(addq(1, 1));                    // 2038
+    put32(loop_count(2, 2047));           // 2039
+    for (int i = 0; i < 6; i++)
+      put16(addq(2, 1));                  // 2041 to 2046
+    put16(addq(3, 1));                    // 2047
+    put16(out_reg(1));                    // 0
+    put16(out_reg(2));                    // 1
+    put16(out_reg(3));                    // 2
+    put16(halt());                        // 3
+    expect_word(0, 3);
+    expect_word(1, 36);                   // 3 x 2 x 6
+    expect_word(2, 3);
+    wrap_run("nested, inner end 2047, outer end 0", 3, 4);
+
+    // nested, the inner loop ends at 0 in the pair read at 2046 and the outer at 4
+    wrap_begin(2038);
+    put32(loop_count(2, 4));              // 2038
+    put16(addq(1, 1));                    // 2040
+    put32(loop_count(3, 0));              // 2041
+    for (int i = 0; i < 5; i++)
+      put16(addq(2, 1));                  // 2043 to 2047
+    put16(addq(3, 1));                    // 0
+    put16(addq(3, 1));                    // 1
+    put32(addi(4, 4, 10));                // 2
+    put16(out_reg(1));                    // 4
+    put16(out_reg(2));                    // 5
+    put16(out_reg(3));                    // 6
+    put16(out_reg(4));                    // 7
+    put16(halt());                        // 8
+    expect_word(0, 2);
+    expect_word(1, 30);                   // 2 x 3 x 5
+    expect_word(2, 4);                    // 2 x 2
+    expect_word(3, 20);                   // 2 x 10
+    wrap_run("nested, inner end 0, outer end 4", 4, 9);
+
+    out_ready_percent = ready_percent;
+  endtask
+
   task automatic run_directed();
     string programs [0:5];
     int outputs;
@@ -1734,6 +1939,7 @@
     directed_bit_reverse();
     directed_bit_reverse_masks();
     directed_large_modulo();
+    directed_loop_wrap();
   endtask
 
   // ------------------------------------------------------------------------------------------
