@@ -63,8 +63,7 @@ module izar_fetch (
   logic [10:0] loop_count [2];
 
   // loop check on the pair in F2
-  logic [11:0] pair_start;
-  logic [11:0] pair_end;
+  logic [2:0]  pair_length;
   logic        inner;
   logic        inner_hit;
   logic        inner_repeat;
@@ -76,12 +75,16 @@ module izar_fetch (
   logic [2:0]  cut_length;
   logic [2:0]  flight_count;
 
+  // An end lies in the pair when it is 1 to pair_length halfwords past the pair's
+  // start. The distance is taken modulo 2048, since the pair read at 2046 or 2047
+  // goes on at halfword 0, and a body whose last instruction is at 2047 ends at 0.
   function automatic logic ends_in_pair(input logic [10:0] end_address);
-    return ({1'b0, end_address} > pair_start) && ({1'b0, end_address} <= pair_end);
+    logic [10:0] distance;
+    distance = end_address - flight_address;
+    return (distance != 11'd0) && (distance <= {8'd0, pair_length});
   endfunction
 
-  assign pair_start   = {1'b0, flight_address};
-  assign pair_end     = {1'b0, flight_address[10:1], 1'b0} + 12'd4;
+  assign pair_length  = 3'd4 - {2'd0, flight_address[0]};
   assign inner        = loop_depth == 2'd2;
   assign inner_hit    = flight_valid && (loop_depth != 2'd0) && ends_in_pair(loop_end[inner]);
   assign inner_repeat = inner_hit && (loop_count[inner] > 11'd1);
@@ -93,7 +96,7 @@ module izar_fetch (
   assign cut_length   = 3'(cut_end - flight_address);
   assign flight_count = !flight_valid ? 3'd0
                       : loop_jump     ? cut_length
-                      : (3'd4 - {2'd0, flight_address[0]});
+                      : pair_length;
 
   // F1 launch; what the aligner takes in this cycle counts as gone, or a
   // buffer left with an odd halfword would starve every third cycle. The
