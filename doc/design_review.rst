@@ -10,7 +10,8 @@ of release 1.2, was reviewed in the same way and gave DR-12 to DR-16. The plan
 of release 1.4, a new layout of the function of 1.3 with at least 10% less
 workload power, was read for failures at limits, mode changes and budgets
 before it was filed, and gave DR-17 to DR-21. Two failing cases found on
-release 1.4 are kept as DR-22 and DR-23.
+release 1.4 are kept as DR-22 and DR-23, and one found on release 1.5 as
+DR-24.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +329,14 @@ release 1.4 are kept as DR-22 and DR-23.
        phase without host traffic, weighted by their cycles, and fails above
        15%.
      - the own idle-power check (``make own-idle-power``) and its bad input
+   * - DR-24
+     - A ``LOOP`` body whose last instruction sits at halfword 2047 has end
+       0, and one that crosses to halfword 0 and ends there or at 1 has end 1
+       or 2. The fetch side compared the end with the pair in flight without
+       the wrap, so it never found such an end and went on past it, while the
+       issue side went back to the top. The body ran once, whatever its count.
+     - serious
+     - The fetch side takes the end's distance from the pair's start modulo
+       2048, for the inner and the outer loop.
+     - bench run ``directed`` (eleven loops at the top of program memory,
+       nested pairs among them)
