@@ -8,12 +8,11 @@ TopMetal2 grid. This note gives what the top level must provide and check, and
 what it can rely on. The ports and registers are in the interface document, and
 the timing figures are derived in the timing constraints document.
 
-The committed views under ``views/`` are those of release 1.5, a new layout
-that mends a host halt at a waiting delay slot, and the section *Release 1.5*
-at the end gives what it changes for the top level and its figures. Release
-1.5 is not signed off: its passing sign-off (run ``r15_clean``) ran in a
-second ``make signoff`` on the build that ``make signoff`` had made from an
-empty folder, not in one run (release notes, version 1.5). Where a section below names release
+The committed views under ``views/`` are those of release 1.6, a new layout
+that mends loops whose end wraps past halfword 2047, and the section *Release
+1.6* at the end gives what it changes for the top level and its figures.
+Release 1.6 is signed off by ``make signoff`` on a clean checkout (run
+``release_1_6``, release notes, version 1.6). Where a section below names release
 1.2, its figures come from the layout of release 1.2, built by ``make signoff``
 on a clean checkout of commit ebbe247 (run ``release_1_2`` in the run table).
 Release 1.3 was a metal-only change of that layout (section *Release 1.3*).
@@ -465,7 +464,7 @@ Release 1.5
 
 Release 1.5 changes one behaviour of 1.4 and is a new layout at the same
 outline, pins and pin order (release notes, version 1.5). Its views are under
-``views/`` (run ``r15_clean``). It is not signed off.
+``views/`` at 450dee0 (run ``r15_clean``). It is not signed off.
 
 - A host halt now takes effect while an ``IN``, ``INX``, ``OUT`` or ``OUTR``
   in a delay slot waits on its FIFO, so a host can always halt the core and
@@ -489,6 +488,36 @@ outline, pins and pin order (release notes, version 1.5). Its views are under
   typical-only power model and are estimates.
 - Scan shifts in eight chains as before. The ``core_clk`` chains hold 640 or 641 flops and chain 0
   holds 96, and every chain shifts with no wrong bit (own check).
+- The spare grid is 1.2's, 36 groups with 396 gates and flops and their ties,
+  all free.
+
+Release 1.6
+-----------
+
+Release 1.6 changes one behaviour of 1.5 and is a new layout at the same
+outline, pins and pin order (release notes, version 1.6). Its views are under
+``views/`` (run ``release_1_6``), and it is signed off.
+
+- A ``LOOP`` body that ends at halfword 2047, or that crosses to halfword 0
+  and ends at halfword 0 or 1, now runs its full count, as the specification
+  gives. Software that keeps its loops below the top of program memory sees
+  no change.
+- The LEF is byte-identical to 1.5's. The GDS is a new layout, and the top
+  level must take the new GDS, netlist and SPEF with it.
+- The top level must time the block again with the new Liberty views. 251 of
+  the 806 timing tables of the slow view moved by more than 0.1 ns against
+  1.5's, the largest by 0.98 ns. Sign-off met every port budget on the 1.6
+  layout.
+- Sign-off gives a static drop of 0.44 mV on VDD and 0.48 mV on VSS (0.04%
+  each) at the workload's power, with the grid and feed points of 1.2.
+- The workload power at the typical corner is 30.35 mW in the FIR window with
+  the host reading X and Y back to back (sign-off). The sustained workload
+  takes 11.54 mW of standard-cell power, and the idle window 1.494 mW, which
+  is 12.9% of it (own check, limit 15%). These rest on the SRAM's
+  typical-only power model and are estimates.
+- Scan shifts in eight chains as before. The ``core_clk`` chains hold 640 or
+  641 flops and chain 0 holds 96, and every chain shifts with no wrong bit
+  (own check).
 - The spare grid is 1.2's, 36 groups with 396 gates and flops and their ties,
   all free.
 

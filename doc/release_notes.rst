@@ -1,6 +1,105 @@
 Izar-DSP release notes
 ======================
 
+Version 1.6
+-----------
+
+Version 1.6 is the design at commit 7536a2a, and it is signed off
+(*Sign-off* below). It mends a fault of every earlier release and is a new
+layout at the same clock, outline, pins and pin order, with a LEF
+byte-identical to 1.5's.
+
+- A ``LOOP`` body whose last instruction sits at halfword 2047 (end address
+  0), or that crosses to halfword 0 and ends at halfword 0 or 1 (end 1 or 2),
+  now runs its full count. Before, the fetch side compared the end with the
+  pair it read without the wrap, went on past the end, and the body ran once
+  while ``PC`` went back to the top (specification, *State* and *Control
+  flow*, and design review, DR-24).
+
+Every other behaviour at the ports is 1.5's. ``make lockstep`` still finds
+every output port equal to 1.3's in every cycle of its traffic, which holds no
+loop at the top of program memory. The record is ``runs/release_1_6.rst``.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` on a clean checkout of 7536a2a in an empty build folder,
+beside the locked limits, on 4 threads and with ``HOME`` an empty folder (run
+``release_1_6``), built every level to the views in 87 minutes and gave
+``SIGNOFF PASS`` for ``izar_dsp`` with 32 checks passed, ``lock``,
+``rebuilt``, ``goals``, ``faults`` (18 of 18) and ``record`` among them. Every
+own check passed, ``lockstep`` among them. ``signoff run --release`` on that
+build gave ``SIGNOFF PASS`` with 32 checks passed. The figures below are that
+run's.
+
+=======================================  ===================  ===================
+Figure                                   1.5                  1.6
+=======================================  ===================  ===================
+``power_mw``, FIR window, typical        30.21 mW             30.35 mW
+(estimate)
+filterbank window, total / cells         15.59 / 10.13 mW     15.80 / 10.34 mW
+(own script, estimate)
+idle over sustained workload, cells      14.2%                12.9%
+setup WNS, slow corner, 5% OCV           +0.531 ns            +0.574 ns
+hold WNS, every corner                   +0.093 ns            +0.100 ns
+slew, capacitance, fanout                no pin over          no pin over
+core_clk insertion / skew, slow          2.276 / 0.454 ns     2.333 / 0.543 ns
+bus_clk insertion / skew, slow           2.116 / 0.093 ns     2.141 / 0.113 ns
+cell area                                613,349 um2          620,430 um2
+static IR drop, VDD / VSS                0.46 / 0.50 mV       0.44 / 0.48 mV
+flops behind clock gates                 98.6%                98.6%
+FIR cycles per output sample             37.62                37.62
+DRC, LVS                                 clean                clean
+=======================================  ===================  ===================
+
+Views
+~~~~~
+
+The LEF is byte-identical to 1.5's. The Liberty views under ``views/`` are
+those of the 1.6 layout and are named under ``[[rebuilt]]``. Against 1.5's,
+251 of 806 timing tables of the slow view moved by more than 0.1 ns, the
+largest by 0.98 ns, and 113 of the fast view's, the largest by 0.39 ns, so
+the top level must time the block again.
+
+Open items
+~~~~~~~~~~
+
+- The core_clk skew is 0.543 ns, 0.057 ns under its limit (0.454 ns in
+  1.5).
+- The assembler checks loop bodies on linear addresses and rejects a body
+  that wraps from halfword 2047 to 0, which the specification allows. The
+  bench writes such programs by halfword.
+- The bench covers a host halt at a waiting ``IN`` or ``OUT`` in either slot
+  of a taken or untaken branch, with a ``PC`` write, a step from a slot and a
+  halt during a step. It does not cover ``INX`` or ``OUTR`` in a slot, a
+  branch with a waiting slot inside a loop body, a program write that
+  changes the pending slot or target, a halt accepted while the first slot
+  issues and the second then waits, or a FIFO that moves at the edge at which
+  the halt is accepted.
+- The workload run's second FIR phase restores the 16 X words that the first
+  changes and checks them against the model; a word that the first run left
+  wrong and the second writes correctly would not be seen.
+- The default mutant draw leaves the same four mutants uncaught as in 1.5.
+  Three survive: ``instruction[20]`` stuck at 1 in ``izar_decode`` and
+  ``allowed`` stuck at 1 in ``izar_host_port``, 1.0's kinds, and the
+  control mutant ``'4'(position) < total`` stuck at 1 in ``izar_fetch``.
+  Sign-off now sets the fourth, ``y_access`` stuck at 1 in ``memory_issue &&
+  y_access``, aside by its rule for RAM idle pins, without proof. Both
+  control mutants change power only, and no check of clock edges or bank
+  enables has been written.
+- The 107 survivors of seeds 1 to 24 and the five seeds under sign-off's
+  26-of-30 bar, counted on earlier RTL, are not answered. Those seeds were
+  not drawn again on the 1.6 RTL.
+- ``make lockstep`` starts both copies from all zeros in a two-state
+  simulator, compares outputs only, and drives no scan shift.
+- The address pins of the X and Y banks still follow the pointer while a bank
+  is disabled.
+- A core reset pulse shorter than the one that resets the core can close the
+  AXI port for up to 3 ``bus_clk`` cycles, and a transfer in flight then gets
+  ``SLVERR`` although it took effect. The bench does not cover short pulses.
+- Repeatability is tested at 4 threads only, and the hand-off SDC has been
+  loaded in OpenSTA only.
+
 Version 1.5
 -----------
 
@@ -95,9 +194,7 @@ Open items
   issues and the second then waits, or a FIFO that moves at the edge at which
   the halt is accepted.
 - A ``LOOP`` whose body ends at halfword 2047 (end address 0) runs its body
-  once in the RTL and the full count in the model. The assembler rejects such
-  a loop, and the specification does not forbid it. Found by a scratch
-  simulation, not mended.
+  once. Mended in 1.6.
 - The workload run's second FIR phase restores the 16 X words that the first
   changes and checks them against the model; a word that the first run left
   wrong and the second writes correctly would not be seen.

@@ -28,3 +28,5 @@ r14_d,6_final,0.681,0.0,,,0.098,0,,,,power_recovery.rst
 release_1_4,6_final,0.671,0.0,,,0.100,0,0,617569,56.27,power_recovery.rst
 r15_dev,6_final,0.531,0.0,,,0.093,0,0,613349,56.05,release_1_5.rst
 r15_clean,6_final,0.531,0.0,,,0.093,0,0,613349,56.05,release_1_5.rst
+r16_dev,6_final,0.574,0.0,,,0.100,0,0,620430,56.42,release_1_6.rst
+release_1_6,6_final,0.574,0.0,,,0.100,0,0,620430,56.42,release_1_6.rst
